@@ -1,0 +1,185 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it and had only the
+requirements and the plan. Each worked concrete cases through one kind of failure across the whole
+design (ordinary operation, then limits, errors and mode changes, then budgets). Each finding below
+came with its failing case, and the plan was fixed before the RTL was written. Findings R13 and
+later were found while the specification and the reference model were written, and were treated
+the same way.
+
+Bench runs are named as in the testbench (``+test=NAME``). Model cases are the files of the same
+name in tests/cases/, run by model/run_cases.py. The bench run stall also carries traffic across the
+wrap of ``RT``, and the run mgmt_reset covers the management reset alone in mid-traffic with an
+access in the first cycle after it, which no finding concerned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The SRAMs power up with random contents. The first splice reads a random wheel entry and
+       sends a handle that was never handed out. An arrival sees a nonzero backlog (probability
+       2,047/2,048) and its flow is never activated. A core reset alone in mid-traffic restarts
+       ``RT`` and the fill counter while old lists survive, so handles are duplicated.
+     - serious
+     - A clear of 512 cycles of the queue, state and wheel tables after each core reset, with the
+       ports held not ready and ``RT`` held at 0. A core reset drops all cells and handles, and the
+       contracts survive. Traffic starts only after the enable bit is set.
+     - gate-level bench runs from random SRAM contents (signoff gatesim), bench run core_reset
+       with an access in the first cycle after the reset, model case core_reset
+   * - R2
+     - A flow waits on the eligible list through a ``depart_ready`` stall of 40,000 slots (a 10G
+       PAUSE lasts up to 50,331). It keeps TAT_s = 1,000 while ``RT`` reaches 41,000, so the lag
+       reads as 25,536 slots ahead and the flow parks for about 1.7 ms.
+     - serious
+     - The sweep clamps lagging TATs of listed flows as well as idle ones, ordered against the
+       departure's write and the registered eligible-tail word.
+     - bench run stall (more than 50,000 slots, then each flow's next departure checked against
+       its contract), model cases stall and stall_without_clamp (must fail)
+   * - R3
+     - 512 backlogged flows with E - t = 1,023 (Ts = 1,024) need two rechecks per cell,
+       512 x 2 / 1,023 = 1.001 per slot, against at most 0.9375 from one background engine that
+       also sweeps. Each flow settles near 94% of its rate, or register accesses starve.
+     - serious
+     - A recheck lane of its own on one cycle of the state, contract and wheel ports, and a second
+       lane in the background engine's spare operations (at least 1.51 rechecks per slot in all).
+       Unfinished parked lists wait in a queue of 16, not dropped.
+     - bench run parked (512 flows at E - t = 1,023, each flow's rate checked), model case parked
+   * - R4
+     - Ts = 100, tau_s = 0, the last cell left at slot 0 (TAT_s = 100), the next arrives at slot
+       100. The plan's formula charged the bucket again, TAT = max(100, 100) + 100, and gave
+       E = 200, where the reference gives 101. Each change from idle to active added one interval.
+     - serious
+     - An arrival to an idle flow leaves the TATs alone: E = max(``RT`` + 1, ceil(max(TAT_s - tau_s,
+       TAT_p - tau_p))).
+     - bench run corner (an idle flow reactivated exactly at its eligible slot), model cases
+       corner and activation_charges_twice (must fail)
+   * - R5
+     - The uplink takes one cell per 1.152 slots, so the egress FIFO fills under load. Flow f
+       (Ts = Tp = 40, tau = 0): cell A popped at slot 0 leaves at 35.7 behind 31 entries, cell B
+       popped at 40 leaves at 40.2. The output spacing is 4.5 slots, 35 slots early.
+     - serious
+     - The buckets are charged at the slot in which the south port accepts the descriptor. E is
+       computed at the pop as if accepted at the earliest slot the FIFO ahead allows, a flow has
+       at most one descriptor in the egress path, and a later acceptance corrects its TATs before
+       its next pop. At most one descriptor leaves per slot.
+     - bench runs uplink and stall with the GCRA checker per flow at the south port, model cases
+       uplink, uplink_shift, stall and egress_charged_at_pop (must fail)
+   * - R6
+     - The ``vccd1`` rings of the nine SRAMs lie inside their ``vssd1`` rings, with met1 to met3
+       obstructed at the edge. No met1 to met4 path reaches ``vccd1``, so with power on met4 only
+       the SRAMs are unpowered and the grid and LVS checks fail.
+     - serious
+     - met5 straps in the block at the chip's strap pitch and positions, joining the SRAM rings
+       through via4 and the met4 stripes. They are the block's power pins and continue the chip's
+       straps. Signals stay on met1 to met4. The locked limits allow supply on met5.
+     - first floorplan with its grid: ``signoff run --early``, the grid and macros checks, the
+       integration notes give the strap positions
+   * - R7
+     - The wheel read of c3 gives its data in the second half of c4, on the macro's port-1 edge, up
+       to 2 mm from the state macros' data inputs. If the write slips to the next c0, a flow at
+       peak rate reads its own stale TAT and leaves at twice its sustained rate.
+     - moderate
+     - For s = ``RT`` + 1 the old head comes from the registered splice read, and the push is
+       forwarded into the splice. For later slots the push completes in c0 and c1 of the next slot.
+     - bench run peak (Tp = 1, Ts = 2, tau_s = 10, output checked against GCRA), placed timing of
+       the c4 paths, model case peak
+   * - R8
+     - Per-field parity with byte-masked writes does not fit. The state words would need 10 byte
+       lanes and have 8, the wheel word 5 and has 4, so two writers would share a byte and one would
+       restore a stale link.
+     - moderate
+     - One parity bit per word. Each write is a whole word from a read or a registered copy, and
+       writers of one word in one slot are ordered and forwarded.
+     - bench run workload (same-slot arrival and departure of one flow, two pushes to one wheel
+       slot, both counted by the bench), model case workload
+   * - R9
+     - ``dout1`` of the dual-port macros may drive 27.6 fF but lies up to 340 um from the macro's
+       corner (about 58 fF of wire), so the port-1 side needs cells, not only routing.
+     - moderate
+     - A placement strip of 25 um with taps and rails on that side. The channel height follows.
+     - capacitance check of the early run at placement (signoff electrical), floorplan check script
+   * - R10
+     - The block signs off 3% IR drop, while the drops of each level add.
+     - moderate
+     - None needed. The block is this project's only level, and its drop is measured from its met5
+       straps at the block edge. The chip's drop to that edge is the chip's budget, as the
+       integration notes say.
+     - IR drop run (signoff ir) with the sources at the strap ends on the block edge
+   * - R11
+     - ``clk1`` and ``addr1[1:0]`` sit on the top edge of each macro. A macro flush with the core
+       edge leaves no room to tie them off.
+     - minor
+     - The die extends a few um beyond the core where macros are flush. The floorplan script
+       checks that each macro pin is reachable.
+     - floorplan check script, structure check for undriven macro inputs (signoff structure)
+   * - R12
+     - The SRAMs have only a typical Liberty view, so timing on their arcs at ss and ff is not
+       measured.
+     - minor
+     - None possible in the kit. Figures that rest on those arcs are marked as estimates, and
+       signoff applies its 10% derate to the macro cells.
+     - noted in the timing records under runs/
+   * - R13
+     - The wait correction of R5 moves the TATs after the flow is already on the wheel. Flow f
+       (Ts = Tp = 40, tau = 0) is popped at slot 0 and pushed for slot 40. Its descriptor is
+       accepted at slot 10, so its TATs become 50, but the wheel still holds f for slot 40 and its
+       next cell leaves at 40, ten slots early. A flow that reaches the head of the eligible list
+       with its descriptor still waiting would also put a second descriptor into the egress path.
+     - serious
+     - The pop confirms eligibility with the present TATs and contract, and checks that the flow
+       has no descriptor waiting for its correction. A flow that fails either is pushed again for
+       its present E and sends no cell in that slot. With ``depart_ready`` high neither case
+       arises, so throughput is unchanged.
+     - bench runs uplink and stall, model cases uplink, stall and correction_without_confirm (must
+       fail)
+   * - R14
+     - With parked lists at the far slot ``RT`` + 511, a parked flow's E can be the slot after its
+       recheck. When the recheck lane is busy and the background engine is on its sweep step, the
+       recheck comes a slot late, the flow is pushed for a later slot and leaves after its E, behind
+       flows that became eligible later. A strict first-come order check then fails although no
+       contract is broken.
+     - minor
+     - Parked flows go on the list of ``RT`` + 504, so a list comes due at least 8 slots before any
+       E on it, and rechecks may fall 6 slots behind without making a flow late. The starvation
+       rule keeps an allowance of two slots.
+     - bench run parked and workload (starvation rule), model case parked
+   * - R15
+     - Counters, PARITY_LOG, IRQ_STATUS and PARITY_INJECT are written by software and updated by
+       events. The plan did not say which wins when both fall in one cycle, so the testbench could
+       not judge the registers run.
+     - minor
+     - The interface notes give each outcome (an event in the cycle of a clear is counted, a new
+       error is logged, a set IRQ bit stays, a written 1 in PARITY_INJECT stays).
+     - bench runs registers and parity
+   * - R16
+     - The sweep and the wait correction both change the TATs of a flow whose descriptor waits at the
+       south port. Flow f (Ts = Tp = 40, tau = 0) is popped at slot 5,000 and its descriptor waits
+       through a stall until slot 55,400. With the shift form of the correction, a clamp at slot
+       54,000 to 49,904 plus the wait of 50,400 gives a TAT 44,904 slots ahead, which reads as a lag,
+       and f's next cell leaves at once instead of at 55,440. With the exact form and no clamp, the
+       TAT of the pop lags by 50,360 slots, the correction's maximum reads it as a lead, and f stops
+       for about 15,000 slots.
+     - serious
+     - The correction takes the exact form, max(TAT', 256 t_a + T), and the sweep clamps any
+       flow, waiting or not. The shift form would need the opposite rule, and the model shows both
+       faults.
+     - bench run stall, model cases stall, stall_shift, exact_skip_in_flight and
+       shift_clamp_in_flight (both must fail)
+   * - R17
+     - The outline of about 4:1 at 46% utilization assumes the cells set its size. With two rows of
+       macros the core is at least 1,001 um high, so 4:1 gives 4,000 um and 1.375 mm2 of placeable
+       area. The first synthesis of the base gives 0.207 mm2 of cells (15%), and even 0.30 mm2 for the
+       final revision after layout needs a length of 3,260 um (3.3:1) to reach 46%, with end stations
+       of 30 um.
+     - serious
+     - Open. The outline is decided at RTL freeze from the placed area of the final revision. The
+       plan records the derivation, and the first floorplan keeps 4:1 until then.
+     - utilization measured by the floorplan check script at placement, signoff placement areas
