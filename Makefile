@@ -1,0 +1,107 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := synth
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export TMPDIR := /tmp
+
+THREADS := 4
+STAMPS := build/stamps
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_VIEWS := $(foreach name,$(SRAM_MACROS),build/sram/$(name).lef build/sram/$(name).lib)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_CONFIG := flow/synth/config.mk
+SYNTH_RESULTS := build/synth/results/sky130hd/shaper/base
+SYNTH_NETLIST := $(SYNTH_RESULTS)/1_2_yosys.v
+ORFS_SYNTH := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SYNTH_CONFIG) \
+  WORK_HOME=$(CURDIR)/build/synth
+
+.PHONY: synth sram-views model-check ci ci-signoff early signoff clean FORCE
+
+# CONTENT STAMPS
+# A stage reruns when the digest of its inputs and settings changes. The digest file is rewritten only then, so a
+# touched but unchanged input costs nothing.
+define digest
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $(STAMPS)/$(1).sum.new
+	@if cmp -s $(STAMPS)/$(1).sum.new $(STAMPS)/$(1).sum; then rm $(STAMPS)/$(1).sum.new; \
+	else mv $(STAMPS)/$(1).sum.new $(STAMPS)/$(1).sum; fi
+endef
+
+# SRAM VIEWS
+# The LEF copies get an antenna gate area on every input pin, which the kit leaves out. The Liberty copies drop the
+# 0.04 ns slew limit of the address and mask pins, which no cell meets and which stops repair_design; the SDC holds
+# those pins instead.
+SRAM_SOURCES := $(foreach name,$(SRAM_MACROS),$(SRAM_KIT)/lef/$(name).lef $(SRAM_KIT)/lib/$(name)_TT_1p8V_25C.lib)
+ANTENNA_EDIT := s/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/
+SLEW_EDIT := /max_transition *: *0\.04 *;/d
+
+$(STAMPS)/sram.sum: FORCE
+	$(call digest,sram,$(SRAM_SOURCES),$(ANTENNA_EDIT) $(SLEW_EDIT))
+
+build/sram/%.lef: $(STAMPS)/sram.sum
+	@mkdir -p $(@D)
+	sed '$(ANTENNA_EDIT)' $(SRAM_KIT)/lef/$*.lef > $@
+
+build/sram/%.lib: $(STAMPS)/sram.sum
+	@mkdir -p $(@D)
+	sed '$(SLEW_EDIT)' $(SRAM_KIT)/lib/$*_TT_1p8V_25C.lib > $@
+
+sram-views: $(SRAM_VIEWS)
+
+# SYNTHESIS
+SYNTH_SETTINGS := $(shell yosys -V) $(FLOW_HOME) $(RTL_FILES)
+
+$(STAMPS)/synth.sum: FORCE | $(SRAM_VIEWS)
+	$(call digest,synth,$(RTL_FILES) $(SYNTH_CONFIG) $(SRAM_VIEWS),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	$(ORFS_SYNTH) clean_synth
+	$(ORFS_SYNTH) synth
+	@grep -E ' cells$$|Chip area' build/synth/reports/sky130hd/shaper/base/synth_stat.txt
+
+synth: $(SYNTH_NETLIST)
+
+# PLACEMENT, LAYOUT AND OWN CHECKS
+# flow/pnr.mk brings place, floorplan-check and PNR_PLACED_ODB, and flow/checks.mk the scan flush and the
+# four-state reset simulation, each with a run on a broken copy that must fail.
+-include flow/pnr.mk
+-include flow/checks.mk
+
+# MODEL
+model-check:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+# SIGNOFF
+ci-signoff:
+	signoff run signoff/shaper.toml --only lock,design,bench,mutants --out build/signoff_ci -j $(THREADS)
+
+early: place
+	signoff run signoff/shaper.toml --early $(PNR_PLACED_ODB) --out build/signoff_early -j $(THREADS)
+
+signoff: synth final scan-flush reset-xcheck floorplan-check scan-flush-bad reset-xcheck-bad floorplan-check-bad
+	signoff run signoff/shaper.toml -j $(THREADS)
+
+# CI
+# Every step runs even after a failure, so one landing shows all that broke. Steps after synthesis need its netlist.
+ci:
+	@passed=0; failed=0; \
+	step() { \
+	  if $(MAKE) --no-print-directory "$$1"; then passed=$$((passed + 1)); return 0; fi; \
+	  failed=$$((failed + 1)); echo "CI STEP FAILED: $$1"; return 1; \
+	}; \
+	skip() { failed=$$((failed + $$#)); echo "CI STEPS NOT RUN: $$*"; }; \
+	step model-check || true; \
+	step ci-signoff || true; \
+	if ! step synth; then skip place early floorplan-check; \
+	elif ! step place; then skip early floorplan-check; \
+	else step early || true; step floorplan-check || true; fi; \
+	echo "$$passed passed, $$failed failed" | tee build/ci-summary.txt; \
+	[ $$failed -eq 0 ]
+
+clean::
+	rm -rf build/synth build/sram $(STAMPS) build/signoff_ci build/signoff_early build/signoff/shaper
+
+FORCE:
