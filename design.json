@@ -23,12 +23,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "mgmt_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "mgmt_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "mgmt_rst_n", "active": "low", "sync": false}
+    {
+      "port": "mgmt_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "shaper_tb",
@@ -45,6 +61,8 @@
       "+test=parked",
       "+test=stall",
       "+test=uplink",
+      "+test=uplink +seed=2",
+      "+test=uplink +seed=5",
       "+test=parity",
       "+test=core_reset",
       "+test=mgmt_reset",

@@ -1,4 +1,4 @@
-// Arrival unit: ingress FIFO, descriptor parity, queue append and activation of an idle flow.
+// Arrival unit: descriptor take, descriptor parity, queue append and activation of an idle flow.
 module shaper_arrival
   import shaper_pkg::*;
 (

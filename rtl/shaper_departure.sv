@@ -1,4 +1,4 @@
-// Departure unit: pop of the eligible head, dequeue, egress FIFO and the charge at acceptance.
+// Departure unit: pop of the eligible head, dequeue, egress push and the charge at acceptance.
 module shaper_departure
   import shaper_pkg::*;
 #(

@@ -431,24 +431,14 @@ module shaper_eligibility
 
   assign keep_offset_p = ROUND - tolerance_p - now;
 
-  // The sums from max(TAT, charge time) are formed for both operands and selected by the compare. The
-  // select is written as and-or so that synthesis keeps both adders ahead of the compare instead of
-  // sharing one adder behind it.
-  function automatic logic [TIME_BITS-1:0] either(
-    input logic                 first,
-    input logic [TIME_BITS-1:0] a,
-    input logic [TIME_BITS-1:0] b
-  );
-    return ({TIME_BITS{first}} & a) | ({TIME_BITS{!first}} & b);
-  endfunction
+  // The sums from max(TAT, charge time) are formed for both operands and selected by the compare.
+  assign charged_s = before_s ? charge_time + interval_s : tat_s + interval_s;
 
-  assign charged_s = either(before_s, charge_time + interval_s, tat_s + interval_s);
+  assign charged_p = before_p ? charge_time + interval_p : tat_p + interval_p;
 
-  assign charged_p = either(before_p, charge_time + interval_p, tat_p + interval_p);
+  assign go_limit_s = before_s ? charge_time + go_offset_s : tat_s + go_offset_s;
 
-  assign go_limit_s = either(before_s, charge_time + go_offset_s, tat_s + go_offset_s);
-
-  assign go_limit_p = either(before_p, charge_time + go_offset_p, tat_p + go_offset_p);
+  assign go_limit_p = before_p ? charge_time + go_offset_p : tat_p + go_offset_p;
 
   assign keep_limit_s = tat_s + keep_offset_s;
 

@@ -1793,6 +1793,13 @@ module shaper_tb;
       expect_register(ADDR_TABLE_DATA, contract_word(word, 200), "raw contract word");
     end
 
+    // TABLE_DATA keeps the last raw word through writes to other registers
+    write_register(ADDR_CONTRACT_TAU_S, 32'h000F_FFFF);
+    write_register(12'h0FF, 32'hFFFF_FFFF);
+    write_register(ADDR_CONTROL, 32'h000F_0000);
+    staged_known = 1'b0;
+    expect_register(ADDR_TABLE_DATA, contract_word(2, 200), "TABLE_DATA after writes to other registers");
+
     // raw words of the cleared tables
     for (int table_select = 3; table_select < 7; table_select++) begin
       write_register(ADDR_TABLE_READ, 32'(table_select << 16) | 32'd300);
