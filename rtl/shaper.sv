@@ -2,7 +2,7 @@
 module shaper
   import shaper_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 32
+  parameter int FIFO_DEPTH = 48
 ) (
   input  logic        core_clk,
   input  logic        mgmt_clk,
