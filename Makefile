@@ -18,7 +18,7 @@ SYNTH_NETLIST := $(SYNTH_RESULTS)/1_2_yosys.v
 ORFS_SYNTH := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SYNTH_CONFIG) \
   WORK_HOME=$(CURDIR)/build/synth
 
-.PHONY: synth sram-views model-check ci ci-signoff early signoff clean FORCE
+.PHONY: synth sram-views model-check ci ci-signoff early signoff picture clean FORCE
 
 # CONTENT STAMPS
 # A stage reruns when the digest of its inputs and settings changes. The digest file is rewritten only then, so a
@@ -95,11 +95,16 @@ ci:
 	skip() { failed=$$((failed + $$#)); echo "CI STEPS NOT RUN: $$*"; }; \
 	step model-check || true; \
 	step ci-signoff || true; \
-	if ! step synth; then skip place early floorplan-check; \
-	elif ! step place; then skip early floorplan-check; \
-	else step early || true; step floorplan-check || true; fi; \
+	if ! step synth; then skip place early floorplan-check floorplan-check-bad; \
+	elif ! step place; then skip early floorplan-check floorplan-check-bad; \
+	else step early || true; step floorplan-check || true; step floorplan-check-bad || true; fi; \
 	echo "$$passed passed, $$failed failed" | tee build/ci-summary.txt; \
 	[ $$failed -eq 0 ]
+
+# PICTURE
+# runs/place.png is generated here: the place stage's image of the placed database, scaled down.
+picture: place
+	convert $(PNR_DIR)/place.png -resize 1200x runs/place.png
 
 clean::
 	rm -rf build/synth build/sram $(STAMPS) build/signoff_ci build/signoff_early build/signoff/shaper

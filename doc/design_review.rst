@@ -175,11 +175,11 @@ access in the first cycle after it, which no finding concerned.
        shift_clamp_in_flight (both must fail)
    * - R17
      - The outline of about 4:1 at 46% utilization assumes the cells set its size. With two rows of
-       macros the core is at least 1,001 um high, so 4:1 gives 4,000 um and 1.375 mm2 of placeable
-       area. The first synthesis of the base gives 0.207 mm2 of cells (15%), and even 0.30 mm2 for the
-       final revision after layout needs a length of 3,260 um (3.3:1) to reach 46%, with end stations
-       of 30 um.
+       macros and a channel that global route accepts (about 205 um), the core is 1,072 um high,
+       so 4:1 gives 4,287 um and 1.98 mm2 of placeable area, which the placed base (0.437 mm2 with
+       scan, repair buffers and taps) fills to 22%. Reaching 43% in the base needs a length of
+       3,390 um (3.16:1) with about 190 um left for both end stations.
      - serious
-     - Open. The outline is decided at RTL freeze from the placed area of the final revision. The
-       plan records the derivation, and the first floorplan keeps 4:1 until then.
+     - Open. The outline is decided at RTL freeze from the placed area of both revisions. The plan
+       records the derivation, and the present outline (3.51:1, 30.9%) is the routable one.
      - utilization measured by the floorplan check script at placement, signoff placement areas

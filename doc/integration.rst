@@ -3,9 +3,9 @@ Savaii-SHP shaper integration notes
 ===================================
 
 The shaper is one hardened block placed in the channel between the buffer manager (north) and the
-uplink egress (south). Its outline is a rectangle of about 4:1 with the long edges north and south,
-4,019.94 x 1,017.28 um in the first floorplan. The final outline is fixed at RTL freeze (see the
-plan, Sizes and margins). The block takes signals on met1 to met4 and power through met5 straps
+uplink egress (south). Its outline is a rectangle with the long edges north and south, today a die of
+3,779.82 x 1,088.00 um (core 3,759.58 x 1,071.68 um, 3.51:1). The final outline is fixed at RTL
+freeze (see the plan, Sizes and margins). The block takes signals on met1 to met4 and power through met5 straps
 that continue the chip's own grid.
 These notes give what the chip top needs: pins, straps, the IR budget, resets, scan and the views
 handed off. Port behaviour is in the interface notes.
@@ -82,11 +82,11 @@ straps connected on at least one edge.
    * - ``VSS``
      - 3.0 um
      - 60 um
-     - 14 um, then every 60 um: 14, 74, 134, ..., 974 um (17 straps)
+     - 14 um, then every 60 um: 14, 74, 134, ..., 1,034 um (18 straps)
    * - ``VDD``
      - 3.0 um
      - 60 um
-     - 20 um, then every 60 um: 20, 80, 140, ..., 980 um (17 straps)
+     - 20 um, then every 60 um: 20, 80, 140, ..., 1,040 um (18 straps)
 
 A pair of straps fits in the rows under the dual-port SRAMs, and each SRAM is crossed by at least
 six pairs, with 14 (32x512) or 16 (8x1024) via4 stacks per net onto its rings. The chip top must

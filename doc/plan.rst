@@ -823,7 +823,7 @@ each way, and the backlog result. The loop's SRAM read data stays inside the sch
      - length
      - contents
    * - west end
-     - 400 um
+     - 200.1 um
      - register port, crossing, counters, reset synchronizers and scan entry, beside the west pins
    * - scheduler
      - 2,228.7 um
@@ -834,7 +834,7 @@ each way, and the backlog result. The loop's SRAM read data stays inside the sch
      - queue in the north row, link lo and hi in the south row, arrival and queue logic in the
        channel
    * - east end
-     - 400 um
+     - 360.4 um
      - ingress and egress FIFOs and the free-list manager, under the north pins and over the south
        pins
 
@@ -901,48 +901,59 @@ Sizes and margins
    * - macro area
      - 2.398 mm2
      - 7 x 0.2845 + 2 x 0.2033
-   * - core height
-     - 1,000.96 um
-     - two macro rows (833.1 um), port-1 strip (24.5 um), channel of at least 135 um, on the macros'
-       6.9 um grid and the row grid
    * - scheduler channel height
-     - 142.4 um
-     - between state and contract rows
+     - 211.4 um
+     - between the state and contract rows; the least height at which global route keeps its
+       overflow local (runs 02 to 05)
    * - queue channel height
-     - 135.5 um
-     - between link and queue rows
+     - 204.5 um
+     - between the link and queue rows
+   * - core height
+     - 1,071.68 um
+     - two macro rows (833.1 um), port-1 strip (24.6 um) and channel (211.4 um), on the macros'
+       6.9 um grid and the row grid
    * - macro span, west to east
      - 3,199.1 um
      - 3 x (683.1 + 59.8) + 2 x 455.3 + 59.8
-   * - core (first floorplan)
-     - 3,999.7 x 1,000.96 um
-     - 400 + 3,199.1 + 400, ratio 4.0
-   * - placeable area (first floorplan)
-     - about 1.375 mm2
-     - core (4.004) less macros (2.398), halos (about 0.105) and gap blockages (about 0.125)
-   * - standard-cell area of the base, first synthesis
-     - 0.207 mm2 (24,066 cells)
-     - typical library, before layout buffering and clock tree
-   * - standard-cell area, base and final, placed
-     - to be measured
-     - from the placed design of each revision
+   * - core
+     - 3,759.58 x 1,071.68 um, 3.51:1
+     - 200.1 + 3,199.1 + 360.4; die 3,779.82 x 1,088.00 um
+   * - placeable area
+     - 1.412 mm2
+     - core (4.029) less macros (2.398), halos and gap blockages (0.219)
+   * - standard-cell area of the base at synthesis
+     - 0.259 mm2 (29,665 cells)
+     - FIFO depth 48, typical library, before scan, layout buffering and clock tree
+   * - standard-cell area of the base, placed
+     - 0.437 mm2 (57,795 cells, taps included)
+     - run 07: scan flops, repair buffers and taps
+   * - utilization of the base, placed
+     - 30.9%
+     - run 07
    * - final outline
-     - to be measured
+     - to be decided at RTL freeze
      - see below
 
 Utilization is the standard-cell area (every placed cell except fill and decap) over the placeable
-core, which is the core less the macro footprints, their halos and the hard blockages. With the
-core height fixed by the macros, each um of length adds 1,001 um2 of placeable area, so for a
-length W in um
+core, which is the core less the macro footprints, their halos and the hard blockages. The core
+height is fixed by the two macro rows and the channel, so each um of length adds 1,071.68 um2 of
+core, and for a length W in um
 
-- placeable = 1,001 W - 2.628 mm2, and W = (A_cells(final) / 0.46 + 2.628 mm2) / 1,001 um.
+- placeable = 1,071.68 W - 2.617 mm2.
 
-The outline is bound by the macros, not by the cells. The first floorplan (4:1, with 400 um ends)
-has 1.375 mm2 of placeable area, which the first synthesis of the base fills to 15%. For 46% with,
-for example, 0.30 mm2 of placed cells in the final revision, W would be 3,260 um, a ratio of 3.3:1
-with ends of 30 um each, too short for the west pins' logic and the FIFOs. The specification's
-4:1 outline and 46% utilization can therefore not both be met with the planned two rows of macros,
-and the outline is decided at RTL freeze from the measured placed area (finding R17).
+The outline is bound by the macros and the channel's routing, not by the cells. Two targets pull
+apart:
+
+- At 4:1 the length would be 4,287 um and the placeable area 1.977 mm2, which the placed base
+  fills to 22%.
+- For 43% in the base (0.437 mm2 placed) W is 3,390 um, a ratio of 3.16:1, which leaves about
+  190 um for both ends together, against 560 um today. The final revision, at about 8% more logic,
+  would then sit near 46%.
+
+The specification's 4:1 outline and 46% utilization can therefore not both be met with two rows of
+macros and a channel that routes, and the outline is decided at RTL freeze from the placed area of
+both revisions (finding R17). The present outline (3.51:1, 30.9%) is the routable one of runs 02 to
+07.
 
 Pins by edge
 ------------
