@@ -233,6 +233,8 @@ module shaper_tb;
   int          uplink_mode;
   int unsigned uplink_ready_percent;
   longint      uplink_next_ok;        // in 1/25 cycle
+  longint      hold_from_cycle;       // first edge with depart_ready held low
+  longint      hold_until_cycle;      // first edge after the hold
   int unsigned bad_parity_percent;
   bit          recirculate;           // each departure brings one arrival of the same flow
   int          recirculate_flows [$];
@@ -824,6 +826,9 @@ module shaper_tb;
       UPLINK_RANDOM: next_depart_ready = (random_below(100) < uplink_ready_percent);
       default: next_depart_ready = 1'b1;
     endcase
+    if (cycle + 1 >= hold_from_cycle && cycle + 1 < hold_until_cycle) begin
+      next_depart_ready = 1'b0;
+    end
 
     next_arrival_valid = present_arrival;
     next_arrival_data = arrival_word(present_flow, present_handle, present_bad);
@@ -921,6 +926,12 @@ module shaper_tb;
 
     target_slot = now_slot + count;
     while (now_slot < target_slot) @(posedge core_clk);
+  endtask
+
+  // Holds depart_ready low from c0 of first_slot until c1 of last_slot.
+  task automatic hold_uplink(input longint first_slot, input longint last_slot);
+    hold_from_cycle = base_cycle + first_slot * SLOT_CYCLES;
+    hold_until_cycle = base_cycle + last_slot * SLOT_CYCLES + 1;
   endtask
 
   task automatic wait_slot(input longint slot);
@@ -1143,12 +1154,18 @@ module shaper_tb;
   task automatic run_peak();
     longint first;
     longint count;
+    longint expected;
+    longint third_bound [2];
+    int flow;
 
     watchdog_ns = 0.5e6;
     power_up();
     set_contract(0, 1 * UNIT, 1 * UNIT, 0, 0, 3);
     set_contract(1, 2 * UNIT, 1 * UNIT, 10 * UNIT, 0, 5);
     set_contract(2, 10 * UNIT, 3 * UNIT + 128, 40 * UNIT, 6 * UNIT + 128, 6);
+    set_contract(3, 8 * UNIT, 8 * UNIT, 64 * UNIT, 0, 2);
+    set_contract(4, 800 * UNIT, 1 * UNIT, 900 * UNIT, 0, 1);
+    set_contract(5, 800 * UNIT, 1 * UNIT, 900 * UNIT, 0, 7);
     enable_arrivals();
 
     // one cell per slot from a back-to-back burst
@@ -1186,6 +1203,45 @@ module shaper_tb;
     drain(800);
     if (flow_departures[2] != 40) begin
       fail($sformatf("flow 2 sent %0d of 40 cells", flow_departures[2]));
+    end
+
+    // Each cell of a flow held by its peak bucket waits three slots at the south port, so every
+    // charge is corrected at acceptance. A correction that misses the peak bucket, or is lost, lets
+    // the next cell leave before it conforms.
+    for (int i = 0; i < 40; i++) begin
+      script_arrival(3, 0, 1'b0);
+    end
+    wait_departures(3, 1, 300);
+    for (int i = 1; i < 40; i++) begin
+      expected = eligible_slot[3];
+      hold_uplink(expected, expected + 3);
+      wait_departures(3, i + 1, 100);
+    end
+    drain(400);
+
+    // A flow allowed a burst sends three cells while its first one is held at the south port, so
+    // its second cell is due during the hold and the correction meets that cell's pop. The third
+    // cell is due more than 512 slots after the hold and must leave within two slots of its earliest
+    // slot. The second trial holds one slot longer. Both start where the corrected TAT_s has bit 14
+    // clear, because a forwarded copy with that bit set would delay the flow by 64 slots.
+    for (int trial = 0; trial < 2; trial++) begin
+      flow = 4 + trial;
+      while ((now_slot + 6 + trial + 800) % 128 != 24) @(posedge core_clk);
+      count = count_arrivals;
+      for (int i = 0; i < 3; i++) begin
+        script_arrival(flow, base_cycle + (now_slot + 1) * SLOT_CYCLES, 1'b0);
+      end
+      while (count_arrivals == count) @(posedge core_clk);
+      expected = eligible_slot[flow];
+      hold_uplink(expected, expected + 3 + trial);
+      wait_departures(flow, 2, 100);
+      third_bound[trial] = eligible_slot[flow] + 2;
+    end
+    for (int trial = 0; trial < 2; trial++) begin
+      wait_departures(4 + trial, 3, 900);
+      if (last_departure_slot[4 + trial] > third_bound[trial]) begin
+        fail($sformatf("flow %0d left at slot %0d after a held cell, bound %0d", 4 + trial, last_departure_slot[4 + trial], third_bound[trial]));
+      end
     end
     check_counters(1'b1);
   endtask
@@ -1422,6 +1478,16 @@ module shaper_tb;
     expect_register(ADDR_PARITY_LOG, 32'h8008_0005, "PARITY_LOG after a bad descriptor of flow 5");
     expect_register(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after a bad descriptor");
     expect_irq(1'b1, "with a descriptor error enabled");
+
+    // management reset with reg_irq high
+    #3.1;
+    mgmt_rst_n = 1'b0;
+    repeat (4) @(posedge mgmt_clk);
+    #6.7;
+    mgmt_rst_n = 1'b1;
+    expect_register(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS in the first access after a management reset");
+    expect_register(ADDR_IRQ_ENABLE, 32'h3, "IRQ_ENABLE after a management reset");
+    expect_irq(1'b1, "after a management reset with a descriptor error pending");
     write_register(ADDR_IRQ_STATUS, 32'h1);
     expect_register(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after writing 1 to the other bit");
     write_register(ADDR_IRQ_ENABLE, 32'h1);
@@ -2020,6 +2086,8 @@ module shaper_tb;
     uplink_mode = UPLINK_READY;
     uplink_ready_percent = 100;
     uplink_next_ok = 0;
+    hold_from_cycle = 0;
+    hold_until_cycle = 0;
     bad_parity_percent = 0;
     recirculate = 1'b0;
     free_ready_force = -1;

@@ -45,6 +45,14 @@ module shaper_tb_register (
     reg_req = 1'b0;
   end
 
+  // The reset is asserted asynchronously, so reg_irq must be low well before the next clock edge.
+  always @(negedge mgmt_rst_n) begin
+    #1.0;
+    if (!mgmt_rst_n && reg_irq !== 1'b0) begin
+      fail("reg_irq high just after the management reset was asserted");
+    end
+  end
+
   // PROTOCOL MONITOR
   always @(posedge mgmt_clk) begin
     mgmt_cycle = mgmt_cycle + 1;
@@ -54,6 +62,9 @@ module shaper_tb_register (
     if (reset_seen) begin
       if (!mgmt_rst_n && reg_ack) begin
         fail("reg_ack high during the management reset");
+      end
+      if (!mgmt_rst_n && reg_irq !== 1'b0) begin
+        fail("reg_irq high during the management reset");
       end
       if (mgmt_rst_n && reg_ack) begin
         if (!reg_req) begin
