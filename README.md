@@ -31,7 +31,11 @@ arc is an estimate.
 | static IR drop within 3% per rail, 3 mW per SRAM | not measured: no routed database yet | |
 | signals on met1 to met4, power on met4 with met5 straps | held by the floorplan check on the placed database | run 07 |
 | pins: buffer manager north, uplink egress south, register port, scan and clocks west, none east | held by the floorplan check | run 07 |
-| testbench on RTL, mutants | 12 of 12 runs pass; mutants 27 of 30 and 17 of 20 caught | signoff --only lock,design,bench,mutants |
+| testbench on RTL | 12 of 12 runs pass | whole signoff run on commit dfbb433 |
+| mutants (85% of 30, 70% of 20 in control logic) | 30 of 30 and 19 of 20 caught | signoff mutants on commit dfbb433's bench |
+| coverage, 90% of lines and branches | 99.7% of lines, 98.8% of branches (not yet in CI: it joins at RTL freeze) | whole signoff run |
+| gate-level runs | all 12 runs pass on the synthesized netlist from three random starts and all ones; the final netlist does not exist yet | whole signoff run |
+| E path at most 80% of the period after placement | 86% (11.45 ns into the scheduler's stage 3): not met | run 07, measured with OpenSTA on the placed database |
 
 ## Status
 
@@ -39,7 +43,7 @@ Closed:
 - The specification, interface notes, integration notes and design review table (doc/).
 - The reference model and its cases (model/, tests/cases/).
 - The full RTL at full size and its self-checking testbench; `signoff run --only
-  lock,design,bench,mutants` passes.
+  lock,design,bench,mutants` passes, coverage and the synthesized netlist's gate-level runs pass.
 - Synthesis, floorplan, power grid, scan replacement and stitching, and placement, with the
   project's floorplan and scan check.
 
@@ -53,7 +57,14 @@ Open:
 - Clock tree, routing, GDS and the whole sign-off run: not run yet. `make signoff` stops where it
   needs the routed database. Items that fail stand in signoff/pending.
 - The final revision (catch-up) is not implemented yet; its flag bit and registers are reserved.
-- Mutant survivors that the bench does not catch yet are listed in tb/pending.
+- One mutant survives: a correction operation that also reads the contract memories. It only adds
+  reads whose data nothing uses, so no test at the ports can see it.
+- The scheduler's E path takes 86% of the period at placement, over the plan's 80%, and the
+  worst placed path (retire pointer of the egress shadow to the contract address) is the next RTL
+  change.
+- The four-state reset check fails on the placed netlist: scan_out is unknown after reset because
+  every chain ends on a data flop. The other six control outputs are known.
+- Every open item of the whole sign-off run stands in signoff/pending with its cause.
 
 Nothing here is signed off: no run has given SIGNOFF PASS.
 
