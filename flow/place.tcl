@@ -203,10 +203,19 @@ proc stitch {order scan_in scan_out} {
   set output [$block findBTerm $scan_out]
   set tie [$output getNet]
   $output disconnect
-  $output connect $previous
   if {$tie ne "NULL"} {
     remove_unloaded $tie
   }
+
+  # The RTL ties each scan output low. An and2 with scan_mode keeps it low in functional use, so the
+  # data flop that ends the chain never shows at the port, where it stays unknown after reset.
+  set name [string map {[ _ ] {}} $scan_out]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1] ${name}_gate]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  set port_net [odb::dbNet_create $block ${name}_gated]
+  [$gate findITerm X] connect $port_net
+  $output connect $port_net
   puts "Chain $scan_in -> $scan_out: [llength $order] flops"
 }
 

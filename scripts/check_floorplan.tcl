@@ -458,7 +458,8 @@ proc scan_loads {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend found $inst
-    } elseif {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]
+              || [string match scan_out_*_gate [$inst getName]]} {
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL"} {
         lappend found {*}[scan_loads $output]
