@@ -10,27 +10,27 @@ constant-rate catch-up.
 
 ![Placed base revision](runs/place.png)
 
-The picture is the placed base revision (run 07 in [runs/](runs/runs.rst)): contract 0..2 and the
+The picture is the placed base revision (run 08 in [runs/](runs/runs.rst)): contract 0..2 and the
 queue in the north row, state A, state B, the wheel and the two link memories in the south row, the
 scheduler and queue logic in the channel between them.
 
 ## Targets and results
 
-Figures are from the base revision at commit e901e63 unless a row says otherwise. Timing at
+Figures are from the base revision at commit ac88abf unless a row says otherwise. Timing at
 ss_100C_1v60 rests partly on the SRAMs' typical-only views, so every slack that crosses an SRAM
 arc is an estimate.
 
 | target (the specification's) | result | run |
 |---|---|---|
-| 75 MHz at ss, 1.60 V, 100 C, 0.4 ns setup uncertainty, 5% OCV | placed: WNS -0.235 ns, TNS -0.493 ns; after global-route parasitics: WNS -2.09 ns (estimates) | run 07 |
+| 75 MHz at ss, 1.60 V, 100 C, 0.4 ns setup uncertainty, 5% OCV | placed: WNS +0.048 ns, TNS 0 ns; after global-route parasitics: WNS -1.47 ns, TNS -20.0 ns (estimates) | run 08 |
 | one departure and one arrival per slot (15.0 per us each) | 15.0 and 15.0 per us | signoff bench, workload run |
-| about 33,000 cells (FIFO depth 16..48) | 29,665 cells at FIFO depth 48, 259,300 um2 of standard cells | synthesis, run 07 |
-| 46% utilization (final), about 43% (base), outline about 4:1 | 30.9% in a 3,759.58 x 1,071.68 um core (3.51:1): not met, see below | run 07 |
+| about 33,000 cells (FIFO depth 16..48) | 29,665 cells at FIFO depth 48, 259,300 um2 of standard cells | synthesis, run 08 |
+| 46% utilization (final), about 43% (base), outline about 4:1 | 30.8% in a 3,759.58 x 1,071.68 um core (3.51:1): not met, see below | run 08 |
 | core clock skew within 0.7 ns, port registers within 0.5 ns of the mean | not measured: no clock tree yet | |
 | hold 50 ps uncertainty, fast corner | not measured: no clock tree yet | |
 | static IR drop within 3% per rail, 3 mW per SRAM | not measured: no routed database yet | |
-| signals on met1 to met4, power on met4 with met5 straps | held by the floorplan check on the placed database | run 07 |
-| pins: buffer manager north, uplink egress south, register port, scan and clocks west, none east | held by the floorplan check | run 07 |
+| signals on met1 to met4, power on met4 with met5 straps | held by the floorplan check on the placed database | run 08 |
+| pins: buffer manager north, uplink egress south, register port, scan and clocks west, none east | held by the floorplan check | run 08 |
 | testbench on RTL | 12 of 12 runs pass | whole signoff run on commit dfbb433 |
 | mutants (85% of 30, 70% of 20 in control logic) | 30 of 30 and 19 of 20 caught | signoff mutants on commit dfbb433's bench |
 | coverage, 90% of lines and branches | 99.7% of lines, 98.8% of branches (not yet in CI: it joins at RTL freeze) | whole signoff run |
@@ -50,20 +50,19 @@ Closed:
 Open:
 - Outline against utilization. The nine macros in two rows fix the core height, and global
   routing of the scheduler channel needs about 200 um of channel height, so the placed base sits at
-  30.9% against the 43% target. The outline is fixed at RTL freeze (design review,
+  30.8% against the 43% target. The outline is fixed at RTL freeze (design review,
   finding R17).
-- Timing after global-route parasitics (WNS -2.09 ns) and the global-route overflow in the
-  middle of the scheduler channel (23,498 overflowed edges, half on met1).
-- Clock tree, routing, GDS and the whole sign-off run: not run yet. `make signoff` stops where it
-  needs the routed database. Items that fail stand in signoff/pending.
+- Timing after global-route parasitics (WNS -1.47 ns) and the global-route overflow in the
+  middle of the scheduler channel (25,706 overflowed edges, half on met1).
+- Clock tree, routing and GDS are not built yet. `make signoff` stops where it needs the routed
+  database, and a whole sign-off run (on commit dfbb433) fails or stays open on every check that
+  needs them.
 - The final revision (catch-up) is not implemented yet; its flag bit and registers are reserved.
 - One mutant survives: a correction operation that also reads the contract memories. It only adds
   reads whose data nothing uses, so no test at the ports can see it.
-- The scheduler's E path takes 86% of the period at placement, over the plan's 80%, and the
-  worst placed path (retire pointer of the egress shadow to the contract address) is the next RTL
-  change.
-- The four-state reset check fails on the placed netlist: scan_out is unknown after reset because
-  every chain ends on a data flop. The other six control outputs are known.
+- The scheduler's E path takes 86% of the period at placement, over the plan's 80%. The
+  paths from the egress shadow's retire pointer to the contract address are the other RTL change
+  that the placed reports call for.
 - Every open item of the whole sign-off run stands in signoff/pending with its cause.
 
 Nothing here is signed off: no run has given SIGNOFF PASS.
