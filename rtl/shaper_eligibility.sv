@@ -205,7 +205,8 @@ module shaper_eligibility
   logic [15:0]          s2_aux;
   logic [15:0]          s2_slot;          // slot of stage 3
   logic [15:0]          s2_charge_slot;   // departure: slot of the earliest acceptance
-  logic [15:0]          s2_distance_min;
+  logic [6:0]           s2_distance_min;  // at most 64
+  logic [15:0]          s2_ceiling_base;  // 1 - slot of stage 3
   logic [31:0]          s2_state_a;
   logic [31:0]          s2_state_b;
   logic [31:0]          s2_contract0;
@@ -229,18 +230,17 @@ module shaper_eligibility
     s2_flow <= s1_flow;
     s2_aux <= s1_aux;
     s2_slot <= stage3_slot;
+    s2_ceiling_base <= 16'd1 - stage3_slot;
     if (s1_kind == OP_DEPART) begin
       s2_charge_slot <= slot + {10'd0, dep_ahead};
-      s2_distance_min <= {10'd0, dep_ahead} + 16'd1;
+      s2_distance_min <= {1'b0, dep_ahead} + 7'd1;
     end else if (s1_kind == OP_RECHECK) begin
       s2_charge_slot <= stage3_slot;
-      s2_distance_min <= 16'd2;
+      s2_distance_min <= 7'd2;
     end else begin
       s2_charge_slot <= stage3_slot;
-      s2_distance_min <= 16'd1;
+      s2_distance_min <= 7'd1;
     end
-    s2_state_a <= state_a_rdata;
-    s2_state_b <= state_b_rdata;
     s2_contract0 <= contract0_rdata;
     s2_contract1 <= contract1_rdata;
     s2_contract2 <= contract2_rdata;
@@ -355,6 +355,22 @@ module shaper_eligibility
 
   logic forward_hit_pushed;  // the forwarded entry still waits for its wheel link
 
+  // The TAT fields of the memory words are cleared when a write is forwarded, so stage 2 merges the
+  // two TATs with an OR instead of a select that fans out from one register. A table read keeps the
+  // words as read.
+  logic memory_tat_clear;
+
+  assign memory_tat_clear = forward_hit_next && s1_kind != OP_TABLE_STATE;
+
+  always_ff @(posedge clk) begin
+    s2_state_a <= state_a_rdata;
+    s2_state_b <= state_b_rdata;
+    if (memory_tat_clear) begin
+      s2_state_a[23:0] <= '0;
+      s2_state_b[23:0] <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     forward_hit_pushed <= forward_hit_next && link_next.push && link_next.link_owned;
     forward_hit <= forward_hit_next;
@@ -376,9 +392,9 @@ module shaper_eligibility
   logic [TIME_BITS-1:0] now;
   logic [TIME_BITS-1:0] charge_time;
 
-  assign tat_s = forward_hit ? forward_tat_s : s2_state_a[23:0];
+  assign tat_s = forward_tat_s | s2_state_a[23:0];
 
-  assign tat_p = forward_hit ? forward_tat_p : s2_state_b[23:0];
+  assign tat_p = forward_tat_p | s2_state_b[23:0];
 
   assign link = forward_hit ? forward_link : {s2_state_b[25:24], s2_state_a[30:24]};
 
@@ -398,58 +414,66 @@ module shaper_eligibility
 
   // DEPARTURE ARITHMETIC
   // Distances come out in whole slots: 255 is added before the fraction is dropped, which is the
-  // ceiling. Every sum of contract and slot terms is formed beside the forwarding and the compare, so
-  // only one adder follows the state word.
-  localparam logic [TIME_BITS-1:0] ROUND = 24'd255;
-
+  // ceiling. Stage 1 registers the slot terms 256 - now and 256 + charge time - now, and -tau - 1 is
+  // the inverted tolerance, so each limit is a single carry-save sum behind the TAT instead of a
+  // chain of adders behind the contract words. A departure's minimum distance is its charge term in
+  // slots, and no other op takes the charged limit.
+  logic [TIME_BITS-1:0] ceiling_base;
+  logic [TIME_BITS-1:0] charge_base;
+  logic [15:0]          lead_s;
+  logic [15:0]          lead_p;
   logic                 before_s;
   logic                 before_p;
   logic [TIME_BITS-1:0] charged_s;
   logic [TIME_BITS-1:0] charged_p;
-  logic [TIME_BITS-1:0] go_offset_s;
-  logic [TIME_BITS-1:0] go_offset_p;
-  logic [TIME_BITS-1:0] keep_offset_s;
-  logic [TIME_BITS-1:0] keep_offset_p;
-  logic [TIME_BITS-1:0] go_limit_s;
-  logic [TIME_BITS-1:0] go_limit_p;
+  logic [TIME_BITS-1:0] late_limit_s;
+  logic [TIME_BITS-1:0] late_limit_p;
+  logic [TIME_BITS-1:0] early_limit_s;
+  logic [TIME_BITS-1:0] early_limit_p;
   logic [TIME_BITS-1:0] keep_limit_s;
   logic [TIME_BITS-1:0] keep_limit_p;
-  logic [TIME_BITS-1:0] bound_s;
-  logic [TIME_BITS-1:0] bound_p;
+  logic [TIME_BITS-1:0] margin_s;
+  logic [TIME_BITS-1:0] margin_p;
   logic                 eligible_now;
   logic                 go;
 
-  assign before_s = time_before(tat_s, charge_time);
+  assign ceiling_base = {s2_ceiling_base, 8'h00};
 
-  assign before_p = time_before(tat_p, charge_time);
+  assign charge_base = {9'd0, s2_distance_min, 8'h00};
 
-  assign go_offset_s = interval_s - tolerance_s - now + ROUND;
+  // The charge time has no fraction, so TAT against charge time compares the slot bits only.
+  assign lead_s = tat_s[23:8] - s2_charge_slot;
 
-  assign go_offset_p = interval_p - tolerance_p - now + ROUND;
+  assign lead_p = tat_p[23:8] - s2_charge_slot;
 
-  assign keep_offset_s = ROUND - tolerance_s - now;
+  assign before_s = lead_s[15];
 
-  assign keep_offset_p = ROUND - tolerance_p - now;
+  assign before_p = lead_p[15];
 
   // The sums from max(TAT, charge time) are formed for both operands and selected by the compare.
   assign charged_s = before_s ? charge_time + interval_s : tat_s + interval_s;
 
   assign charged_p = before_p ? charge_time + interval_p : tat_p + interval_p;
 
-  assign go_limit_s = before_s ? charge_time + go_offset_s : tat_s + go_offset_s;
+  // The limit of a departure charged from its TAT (late) and from its charge time (early).
+  assign late_limit_s = tat_s + interval_s + ~tolerance_s + ceiling_base;
 
-  assign go_limit_p = before_p ? charge_time + go_offset_p : tat_p + go_offset_p;
+  assign late_limit_p = tat_p + interval_p + ~tolerance_p + ceiling_base;
 
-  assign keep_limit_s = tat_s + keep_offset_s;
+  assign early_limit_s = interval_s + ~tolerance_s + charge_base;
 
-  assign keep_limit_p = tat_p + keep_offset_p;
+  assign early_limit_p = interval_p + ~tolerance_p + charge_base;
+
+  assign keep_limit_s = tat_s + ~tolerance_s + ceiling_base;
+
+  assign keep_limit_p = tat_p + ~tolerance_p + ceiling_base;
 
   // Eligible at the charge slot t when TAT - tau <= 256 t for both buckets.
-  assign bound_s = tolerance_s + charge_time;
+  assign margin_s = tolerance_s + charge_time - tat_s;
 
-  assign bound_p = tolerance_p + charge_time;
+  assign margin_p = tolerance_p + charge_time - tat_p;
 
-  assign eligible_now = !time_before(bound_s, tat_s) && !time_before(bound_p, tat_p);
+  assign eligible_now = !margin_s[23] && !margin_p[23];
 
   assign go = s2_kind == OP_DEPART && !inflight_hit && eligible_now;
 
@@ -585,10 +609,18 @@ module shaper_eligibility
   end
 
   // STAGE 3 REGISTERS
+  // Each bucket's three distances are registered with the compares that choose among them, so
+  // stage 2 ends at the adders and stage 3 makes the selection.
   op_kind_t    s3_kind;
-  logic [15:0] s3_distance_s;
-  logic [15:0] s3_distance_p;
-  logic [15:0] s3_distance_min;
+  logic [15:0] s3_late_distance_s;
+  logic [15:0] s3_late_distance_p;
+  logic [15:0] s3_early_distance_s;
+  logic [15:0] s3_early_distance_p;
+  logic [15:0] s3_keep_distance_s;
+  logic [15:0] s3_keep_distance_p;
+  logic        s3_before_s;
+  logic        s3_before_p;
+  logic [6:0]  s3_distance_min;
   logic        s3_go;
   logic        s3_fast;
 
@@ -603,14 +635,32 @@ module shaper_eligibility
   end
 
   always_ff @(posedge clk) begin
-    s3_distance_s <= go ? go_limit_s[23:8] : keep_limit_s[23:8];
-    s3_distance_p <= go ? go_limit_p[23:8] : keep_limit_p[23:8];
+    s3_late_distance_s <= late_limit_s[23:8];
+    s3_late_distance_p <= late_limit_p[23:8];
+    s3_early_distance_s <= early_limit_s[23:8];
+    s3_early_distance_p <= early_limit_p[23:8];
+    s3_keep_distance_s <= keep_limit_s[23:8];
+    s3_keep_distance_p <= keep_limit_p[23:8];
+    s3_before_s <= before_s;
+    s3_before_p <= before_p;
     s3_distance_min <= s2_distance_min;
     s3_go <= go;
     s3_fast <= arr_fast;
   end
 
   // STAGE 3
+  logic [15:0] distance_s;
+  logic [15:0] distance_p;
+
+  always_comb begin
+    distance_s = s3_keep_distance_s;
+    distance_p = s3_keep_distance_p;
+    if (s3_go) begin
+      distance_s = s3_before_s ? s3_early_distance_s : s3_late_distance_s;
+      distance_p = s3_before_p ? s3_early_distance_p : s3_late_distance_p;
+    end
+  end
+
   // The distance is the largest of the two buckets' and the minimum. Each is first clamped to 0..512
   // (512 standing for any distance that parks), so the three compares are ten bits wide and run side
   // by side; one select then gives the park flag and the wheel slot.
@@ -636,11 +686,11 @@ module shaper_eligibility
     end
   endfunction
 
-  assign near_s = clamped(s3_distance_s);
+  assign near_s = clamped(distance_s);
 
-  assign near_p = clamped(s3_distance_p);
+  assign near_p = clamped(distance_p);
 
-  assign near_min = clamped(s3_distance_min);
+  assign near_min = {3'b000, s3_distance_min};
 
   assign s_below_p = near_s < near_p;
 
@@ -660,23 +710,38 @@ module shaper_eligibility
 
   assign target = park ? slot[8:0] + PARK_OFFSET[8:0] : slot[8:0] + near_sel[8:0];
 
-  // The full distance only gives the E kept for an idle flow; the three candidate slots are added
-  // beside the compares.
-  logic        p_above_s;
-  logic        min_above;
-  logic [15:0] distance_bucket;
-  logic [15:0] eligible_bucket;
+  // The full distance only gives the E kept for an idle flow. Its three compares run side by side
+  // like the clamped ones, and the three candidate slots are added beside them.
+  logic [15:0] distance_min;
+  logic        full_s_below_p;
+  logic        full_s_below_min;
+  logic        full_p_below_min;
+  logic [15:0] eligible_s;
+  logic [15:0] eligible_p;
+  logic [15:0] eligible_min;
   logic [15:0] eligible_sel;
 
-  assign p_above_s = $signed(s3_distance_s) < $signed(s3_distance_p);
+  assign distance_min = {9'd0, s3_distance_min};
 
-  assign distance_bucket = p_above_s ? s3_distance_p : s3_distance_s;
+  assign full_s_below_p = $signed(distance_s) < $signed(distance_p);
 
-  assign eligible_bucket = p_above_s ? slot + s3_distance_p : slot + s3_distance_s;
+  assign full_s_below_min = $signed(distance_s) < $signed(distance_min);
 
-  assign min_above = $signed(distance_bucket) < $signed(s3_distance_min);
+  assign full_p_below_min = $signed(distance_p) < $signed(distance_min);
 
-  assign eligible_sel = min_above ? slot + s3_distance_min : eligible_bucket;
+  assign eligible_s = slot + distance_s;
+
+  assign eligible_p = slot + distance_p;
+
+  assign eligible_min = slot + distance_min;
+
+  always_comb begin
+    if (full_s_below_p) begin
+      eligible_sel = full_p_below_min ? eligible_min : eligible_p;
+    end else begin
+      eligible_sel = full_s_below_min ? eligible_min : eligible_s;
+    end
+  end
 
   assign merge = s3_kind == OP_DEPART && near_sel == 10'd1;
 
