@@ -475,14 +475,18 @@ departure decision, so the loop cannot be longer than one slot.
      - eligible head f popped, state(f) and contract(f) reads presented
      - queue(f) read presented
    * - c1
-     - read data after the falling edge, registered
+     - read data after the falling edge, registered, with its TAT fields cleared where a pending
+       write of f will be forwarded, and the slot terms of c2 (1 - ``RT`` and the charge slot's
+       offset)
      - queue word registered
    * - c2
-     - max(TAT, t), TAT', excesses over the tolerances, eligibility confirmed, splice read of slot
-       ``RT`` + 1 presented
+     - the forwarded or stored TAT, TAT', and for each bucket the distances from TAT and from the charge slot, each one sum of
+       at most four terms (TAT or t, T, the negated tolerance, the slot term), eligibility
+       confirmed, splice read of slot ``RT`` + 1 presented
      - link(head) read presented, in-flight check of f
    * - c3
-     - ceiling, E, slot s or park, descriptor to the egress FIFO if f leaves
+     - max(TAT, t) as the choice between the two distances, ceiling, E, slot s or park,
+       descriptor to the egress FIFO if f leaves
      - backlog after the departure sent west
    * - c4
      - f merged into the splice if E = ``RT`` + 1, else wheel(s) read presented

@@ -10,7 +10,7 @@ constant-rate catch-up.
 
 ![Placed base revision](runs/place.png)
 
-The picture is the placed base revision (run 08 in [runs/](runs/runs.rst)): contract 0..2 and the
+The picture is the placed base revision (run 09 in [runs/](runs/runs.rst)): contract 0..2 and the
 queue in the north row, state A, state B, the wheel and the two link memories in the south row, the
 scheduler and queue logic in the channel between them.
 
@@ -22,20 +22,20 @@ arc is an estimate.
 
 | target (the specification's) | result | run |
 |---|---|---|
-| 75 MHz at ss, 1.60 V, 100 C, 0.4 ns setup uncertainty, 5% OCV | placed: WNS +0.048 ns, TNS 0 ns; after global-route parasitics: WNS -1.47 ns, TNS -20.0 ns (estimates) | run 08 |
+| 75 MHz at ss, 1.60 V, 100 C, 0.4 ns setup uncertainty, 5% OCV | placed: WNS +0.581 ns, TNS 0 ns; after global-route parasitics: WNS -2.51 ns, TNS -33.8 ns (estimates) | run 09 |
 | one departure and one arrival per slot (15.0 per us each) | 15.0 and 15.0 per us | signoff bench, workload run |
-| about 33,000 cells (FIFO depth 16..48) | 29,665 cells at FIFO depth 48, 259,300 um2 of standard cells | synthesis, run 08 |
-| 46% utilization (final), about 43% (base), outline about 4:1 | 30.8% in a 3,759.58 x 1,071.68 um core (3.51:1): not met, see below | run 08 |
+| about 33,000 cells (FIFO depth 16..48) | 30,446 cells at FIFO depth 48, 260,800 um2 of standard cells | synthesis, run 09 |
+| 46% utilization (final), about 43% (base), outline about 4:1 | 30.6% in a 3,759.58 x 1,071.68 um core (3.51:1): not met, see below | run 09 |
 | core clock skew within 0.7 ns, port registers within 0.5 ns of the mean | not measured: no clock tree yet | |
 | hold 50 ps uncertainty, fast corner | not measured: no clock tree yet | |
 | static IR drop within 3% per rail, 3 mW per SRAM | not measured: no routed database yet | |
-| signals on met1 to met4, power on met4 with met5 straps | held by the floorplan check on the placed database | run 08 |
-| pins: buffer manager north, uplink egress south, register port, scan and clocks west, none east | held by the floorplan check | run 08 |
-| testbench on RTL | 12 of 12 runs pass | whole signoff run on commit dfbb433 |
-| mutants (85% of 30, 70% of 20 in control logic) | 30 of 30 and 19 of 20 caught | signoff mutants on commit dfbb433's bench |
-| coverage, 90% of lines and branches | 99.7% of lines, 98.8% of branches (not yet in CI: it joins at RTL freeze) | whole signoff run |
-| gate-level runs | all 12 runs pass on the synthesized netlist from three random starts and all ones; the final netlist does not exist yet | whole signoff run |
-| E path at most 80% of the period after placement | 86% (11.45 ns into the scheduler's stage 3): not met | run 07, measured with OpenSTA on the placed database |
+| signals on met1 to met4, power on met4 with met5 straps | held by the floorplan check on the placed database | run 09 |
+| pins: buffer manager north, uplink egress south, register port, scan and clocks west, none east | held by the floorplan check | run 09 |
+| testbench on RTL | 12 of 12 runs pass | signoff bench on commit a4cf205 |
+| mutants (85% of 30, 70% of 20 in control logic) | 30 of 30 and 19 of 20 caught | signoff mutants on commit a4cf205 |
+| coverage, 90% of lines and branches | 99.7% of lines, 98.8% of branches (not yet in CI: it joins at RTL freeze) | whole signoff run on commit dfbb433 |
+| gate-level runs | all 12 runs pass on the synthesized netlist from three random starts and all ones; the final netlist does not exist yet | whole signoff run on commit dfbb433 |
+| E path at most 80% of the period after placement | 78% (+2.52 ns of slack into the scheduler's stage 3) | run 09, OpenSTA on the placed database |
 
 ## Status
 
@@ -50,19 +50,19 @@ Closed:
 Open:
 - Outline against utilization. The nine macros in two rows fix the core height, and global
   routing of the scheduler channel needs about 200 um of channel height, so the placed base sits at
-  30.8% against the 43% target. The outline is fixed at RTL freeze (design review,
+  30.6% against the 43% target. The outline is fixed at RTL freeze (design review,
   finding R17).
-- Timing after global-route parasitics (WNS -1.47 ns) and the global-route overflow in the
-  middle of the scheduler channel (25,706 overflowed edges, half on met1).
+- Timing after global-route parasitics (WNS -2.51 ns) and the global-route overflow in the
+  middle of the scheduler channel (22,488 overflowed edges).
 - Clock tree, routing and GDS are not built yet. `make signoff` stops where it needs the routed
   database, and a whole sign-off run (on commit dfbb433) fails or stays open on every check that
   needs them.
 - The final revision (catch-up) is not implemented yet; its flag bit and registers are reserved.
 - One mutant survives: a correction operation that also reads the contract memories. It only adds
   reads whose data nothing uses, so no test at the ports can see it.
-- The scheduler's E path takes 86% of the period at placement, over the plan's 80%. The
-  paths from the egress shadow's retire pointer to the contract address are the other RTL change
-  that the placed reports call for.
+- The scheduler's stage-2 paths into its write timeline (TAT' and the correction) take 85% of
+  the period at placement, and the paths from the egress shadow's retire pointer to the contract
+  address are the worst placed paths. Both are the next RTL changes that the reports call for.
 - Every open item of the whole sign-off run stands in signoff/pending with its cause.
 
 Nothing here is signed off: no run has given SIGNOFF PASS.
