@@ -16,7 +16,7 @@ scheduler and queue logic in the channel between them.
 
 ## Targets and results
 
-Figures are from the base revision at commit ac88abf unless a row says otherwise. Timing at
+Figures are from the base revision at commit a4cf205 unless a row says otherwise. Timing at
 ss_100C_1v60 rests partly on the SRAMs' typical-only views, so every slack that crosses an SRAM
 arc is an estimate.
 
