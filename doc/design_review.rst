@@ -2,12 +2,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and had only the
-requirements and the plan. Each worked concrete cases through one kind of failure across the whole
-design (ordinary operation, then limits, errors and mode changes, then budgets). Each finding below
-came with its failing case, and the plan was fixed before the RTL was written. Findings R13 and
-later were found while the specification and the reference model were written, and were treated
-the same way.
+The plan was reviewed against the requirements before design work. Concrete cases were worked
+through one kind of failure at a time across the whole design (ordinary operation, then limits,
+errors and mode changes, then budgets). Each finding below came with its failing case, and the plan was fixed before the RTL was written. Findings R13 to
+R17 were found while the specification and the reference model were written, and R18 to R23 in a
+second pass over the plan with the RTL in hand. They were treated the same way, and each was run
+against the RTL as it stood.
 
 Bench runs are named as in the testbench (``+test=NAME``). Model cases are the files of the same
 name in tests/cases/, run by model/run_cases.py. The bench run stall also carries traffic across the
@@ -183,3 +183,76 @@ access in the first cycle after it, which no finding concerned.
      - Open. The outline is decided at RTL freeze from the placed area of both revisions. The plan
        records the derivation, and the present outline (3.51:1, 30.9%) is the routable one.
      - utilization measured by the floorplan check script at placement, signoff placement areas
+   * - R18
+     - Ts = 10, tau_s = 100 and a fast peak bucket. A backlogged flow is popped at slot 0 with
+       TAT_s = 100, so TAT_s' = 110, and its descriptor is accepted at slot 5. A correction that adds
+       the wait gives 115, so a flow whose every cell waits five slots gets one cell per 15 slots
+       instead of 10. A checker that rejects only early cells does not see it. The same rule would
+       carry contention delay forward for the flagged flows of the final revision.
+     - serious
+     - The correction sets each TAT to max(TAT', 256 t_a + T), the charge at the acceptance slot,
+       which keeps 110. In the final revision a flagged flow's TAT_s is corrected to
+       max(TAT_s', 256 t_a - tau_s + Ts), inside its catch-up limit. The RTL already had the
+       exact form.
+     - bench run peak (each cell of such a flow waits five slots and must leave exactly five slots
+       after its E), model cases wait_every_cell and wait_every_cell_shift (must fail)
+   * - R19
+     - T = 10, no tolerance, popped at slot 0 (TAT' = 10), ``depart_ready`` low until slot 30,000.
+       The sweep clamps the TAT to 19,904 at slot 24,000, and adding the wait at acceptance gives
+       49,904 instead of 30,010. After a stall of 50,000 slots with a visit at 48,000 the TAT is
+       43,904 slots ahead of ``RT``, which reads as a lag, and the next cell leaves at once.
+     - serious
+     - None needed in the RTL. The correction takes the maximum with the acceptance slot and never
+       adds the wait, so a clamp before it changes nothing (as in R16).
+     - bench run stall (a flow with T = 10 waits through the stall of 50,400 slots and must leave
+       again within 122 slots of its acceptance), model cases stall and shift_clamp_in_flight
+   * - R20
+     - The uplink takes one cell per 1.152 slots, so descriptors wait and each late acceptance must
+       correct that flow's TATs. Every state read and write of a slot is taken, the state words
+       have no room for the wait, and forwarding each correction into the flow's next access would
+       keep up to 512 of them pending, 8,192 flops and their selection.
+     - serious
+     - None needed in the RTL. A correction is a background operation ahead of recheck lane B. A
+       record per descriptor in the egress path (``FIFO_DEPTH`` + 4) keeps it until it is issued,
+       and the flow counts as in flight until then. An acceptance with w = 0 frees its record at
+       once, and the pops pause while no record is free.
+     - bench runs uplink (three seeds) and peak (every cell of a flow corrected while software reads
+       its state word through the background engine)
+   * - R21
+     - A commit of flow 300 drives all three contract macros when ``core_rst_n`` falls just before
+       the capturing edge. Flops with an asynchronous reset clear the write enable, address and
+       data inside the setup window, so a macro can write a mixed address, or only some macros take
+       the write, each word with good parity. The clear does not touch contracts, so the damage
+       stays. RTL simulation and static timing both miss it.
+     - serious
+     - The contract port's turn and write enable are registered in c3 by flops without reset, and
+       the table index and staging words lost their asynchronous reset (the staging words are
+       cleared in the second cycle of the clear). A write whose turn is registered finishes whole.
+       An assertion checks that the write enable never falls while the clock is low.
+     - bench run core_reset (a core reset in the low half of each of the first six c4 cycles after
+       a commit request, twice, the contract read back whole and its neighbour untouched)
+   * - R22
+     - The four pushes of one slot can park four flows on one list, and the next slot's list can
+       come due before the lanes have finished the first. Chaining the lists would need a parked
+       tail, which does not fit in the wheel word beside three 9-bit pointers, and a sixth state
+       write per slot.
+     - moderate
+     - None needed in the RTL. Lists are never chained. The splice hands each list head to a queue
+       of 16 lists for the two recheck lanes, and a list's last flow has its link-valid bit clear,
+       so a lane needs no tail. A list that finds the queue full stays in the wheel for another
+       512 slots, which a burst of long-interval flows can cause (see the plan).
+     - bench run parked (lists of two flows come due in every slot while earlier ones are still
+       walked, each flow checked at its sustained rate), model case parked
+   * - R23
+     - Software reads a table entry, and the core side waits for the background engine or the
+       clear when ``mgmt_rst_n`` pulses. The next access goes out in the first cycle after the
+       reset, and the core side, still serving the old access, answers it with the old data. A reset
+       of the held address and data could also change them while the core side samples them.
+     - serious
+     - None needed in the RTL. The held command registers have no reset. The core side marks an
+       access whose request falls before it is done as aborted and finishes it without an
+       acknowledge, and after a management reset the port raises no request until the core side's
+       acknowledge is low.
+     - bench run mgmt_reset (a TABLE_READ waiting for the clear is aborted by a management reset,
+       and the TABLE_READ of a wheel entry in the first cycle after it must leave the wheel word in
+       TABLE_DATA)

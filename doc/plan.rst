@@ -178,12 +178,21 @@ E - t = 1,023 need two rechecks per cell, 512 x 2 / 1,023 = 1.001 per slot.
 - Lane A does one recheck in each slot, in the c1 operation of the scheduler.
 - Lane B takes a second list when lane A is busy, and does its rechecks in background operations
   not needed by the sweep (at least 14 in 15), a register table access or a wait correction.
+- Parked lists are never chained. The splice hands each list's head to the list queue, and the last
+  flow of a list has its link-valid bit clear, so a lane finds the end of a list without a tail
+  pointer and writes no other flow's link. The four pushes of one slot (departure, activation and
+  both lanes) can park four flows on one list, and the next slot's list is queued behind it while
+  the lanes still walk the first (finding R22).
 - Corrections and register table accesses come only with back-pressure at the south port or with
   software reading the tables, at most about 0.42 per slot for the register port. The capacity is
   then at least 1 + 14/15 - 0.42 = 1.51 rechecks per slot against a need of 1.016.
 - A parked list that finds the list queue full stays in the wheel and comes round again 512 slots
-  later. With 16 lists queued and 1.5 rechecks per slot this needs more than 16 parked lists
-  pending at once, which the demand above does not reach.
+  later. Its flows then leave late, but never early, and none is lost. The average demand above
+  never fills the queue, but a burst can. Lists of four flows due in about 30 consecutive slots
+  leave more than 16 lists pending at 1.9 rechecks per slot, and such a burst needs more than a
+  hundred long-interval flows parked within those slots. The testbench does not build one, and a
+  queue sized for the worst burst (about 70 lists, or more while corrections take lane B's
+  operations) is not provided.
 
 Departure and egress acceptance
 -------------------------------
@@ -221,14 +230,33 @@ Conformance at the south port follows because each charge is made at the real ac
 and a flow is popped only when it is eligible with all charges made so far.
 
 The correction is made by the scheduler as an operation of its own, which reads the flow's state
-and contract. It takes the c1 operation when recheck lane A is idle, or a background operation. A
-record of each descriptor in the egress path (flow, charge slot, acceptance slot) is kept beside
-the egress FIFO until its correction has been issued, and a pop of a flow found there is pushed
-back.
+and contract and writes both TATs. The state ports have no free cycle for it, so it is a background
+operation, and the state word has no room for the wait either (finding R20).
+
+- A record of each descriptor in the egress path (flow, charge slot, acceptance slot) is kept beside
+  the egress FIFO in FIFO order. It holds ``FIFO_DEPTH`` + 4 records, and the departure unit pops
+  only while it has room, so corrections can never pile up beyond it.
+- A descriptor accepted at its charge slot (w = 0) needs no correction, and its record is freed at
+  the acceptance.
+- The oldest accepted record with w > 0 is issued as a correction in the next background operation
+  that the sweep's forced step and a register table access leave free. Corrections come before
+  recheck lane B, so they get at least 14 background operations in 15, less the register port's
+  table accesses (below 0.25 per slot).
+- The flow counts as in flight until its correction has been issued. A pop of a flow in flight is
+  pushed back. A pop after the issue reads the corrected TATs, because the correction's write is
+  forwarded to every later read of that flow until it lands.
+
+If corrections fall behind, the records fill up and the pops pause, so the cost is throughput under
+back-pressure, never an early cell or a lost charge. With the uplink taking one cell per 1.152
+slots, at most 0.87 corrections per slot are needed.
 
 An earlier form of the correction moved both TATs by the wait w = t_a - t. That is an upper bound
 of the exact charge and also conforms, but it over-charges a flow whose descriptor waits by up to
-min(w, tau), and it needs the opposite sweep rule (see `The sweep`_). We use the exact form.
+min(w, tau), and it needs the opposite sweep rule (see `The sweep`_). We use the exact form. For
+example, with Ts = 10, tau_s = 100 and a fast peak bucket, a backlogged flow popped at slot 0 with
+TAT_s = 100 gets TAT_s' = 110. If its descriptor is accepted at slot 5, the exact form keeps
+max(110, 5 + 10) = 110 and the flow keeps one cell per 10 slots. The wait form would give 115, and
+one cell per 15 slots if every cell waits 5 slots (finding R18).
 
 The uplink takes one 96-byte cell (768 bits) every 76.8 ns at 10 Gb/s, that is every 1.152 slots,
 or 13.0 M cells/s. Behind the south port a flow's cells can see up to one uplink cell time of
@@ -256,6 +284,13 @@ maximum would read it as a lead. The clamped value still lags the acceptance slo
 correction gives max(TAT, t_a) + T all the same. The earlier form of the correction, which adds the
 whole wait to the TAT of the pop, would instead need the sweep to leave such a flow alone, because a
 clamp in between would be counted twice. Model cases show both faults (finding R16).
+
+For example, a flow with T = 10 and no tolerance is popped at slot 0 (TAT' = 10), and
+``depart_ready`` stays low until slot 30,000. The sweep visits it at slot 24,000 and clamps the TAT
+to 19,904. The exact correction at acceptance gives max(19,904, 30,000 + 10) = 30,010, the charge
+at slot 30,000. Adding the wait would give 49,904 and block the flow for 19,904 slots, and after a
+stall of 50,000 slots with a visit at 48,000 it would give a TAT 43,904 slots ahead of ``RT``,
+which reads as a lag (finding R19).
 
 The clamp writes a state word that other pipelines also write. It is ordered against the
 departure's write of the same flow and against the registered copy of the eligible tail's word,
@@ -518,14 +553,14 @@ Port schedule
      - c4
    * - state read (p1), contract read (p0)
      - departure
-     - recheck lane A, else wait correction
+     - recheck lane A
      - arrival activation
      - background operation
      - eligible tail (state only), contract commit or load
    * - state write (p0)
      - background operation of two slots before
      - departure of the slot before
-     - recheck or correction of the slot before
+     - recheck of the slot before
      - activation of the slot before
      - link of the old eligible tail (splice)
    * - wheel read (p1)
@@ -554,8 +589,8 @@ Port schedule
      - register read
 
 A port serves at most one access in each of its five cycles, and the state, wheel and contract
-ports are full. The wait correction therefore has no cycle of its own: it takes the c1 operation when
-recheck lane A is idle, or a background operation. A register read of the state or wheel is a
+ports are full. The wait correction therefore has no cycle of its own and is a background
+operation (see `Departure and egress acceptance`_). A register read of the state or wheel is a
 background operation, and a register read of the contract uses the c4 cycle.
 
 During the clear, port 0 of each cleared macro writes entry i of its table in cycle i, and no
@@ -678,12 +713,44 @@ therefore clears the queue, state and wheel tables.
 - The core reset also clears CONTROL, IRQ_STATUS, IRQ_ENABLE, PARITY_LOG, PARITY_INJECT, the counters
   and the contract staging words.
 
+The contracts must survive a core reset that is asserted at any moment, also during a commit. An
+asynchronous reset of the flops that drive the contract macros would change their write enable,
+address or data inside the setup window of the write, so a macro could write a mixed address or
+only some of the three macros could take the write, each word with good parity (finding R21).
+
+- The contract port's turn and write enable are registered in c3 for the access in c4, by flops
+  without reset. Their inputs drop with ``running`` when the reset is asserted, so no new access
+  starts, and an access whose turn is registered finishes whole.
+- The table index and the staging words have no asynchronous reset. The staging words are cleared
+  in the second cycle of the clear instead, which no register access after the reset can reach
+  first, and the parity injection bits of a commit are registered with its turn.
+- The register crossing repeats an access that the core reset cut off, so a commit in flight then
+  writes the cleared staging words once the clear has ended. After a core reset during a commit the
+  flow's contract is therefore the old one, the staged one or all zero, and software stages and
+  commits it again.
+
+Static timing does not cover the asynchronous assertion of a reset, so an assertion in the RTL
+checks that the contract write enable falls only with a rising clock edge.
+
 Management reset
 ----------------
 
 A management reset alone aborts the register access in flight on the ``mgmt_clk`` side, and that
 access gets no acknowledge. The crossing uses a four-phase level handshake, so neither reset alone
 can leave it waiting. The core keeps running and its registers keep their values.
+
+The core side may still be serving the aborted access, for example a table read that waits for
+the background engine or for the clear. Its answer must never be taken for the next access.
+
+- The held command registers on the ``mgmt_clk`` side (write, address, write data) have no reset,
+  so the reset cannot change them while the core side samples them.
+- The core side samples the command once, when it starts an access. An access whose request level
+  falls before it is done is marked aborted, finishes without an acknowledge, and the core side
+  then takes the next request as a new access.
+- After the reset the ``mgmt_clk`` side waits two cycles for its acknowledge synchronizer to show
+  the core side, and then until that acknowledge is low, before it raises a new request. An access
+  made in the first cycle after the reset is therefore served after the old one has finished, and
+  gets its own answer (finding R23).
 
 
 Parity
@@ -984,6 +1051,25 @@ and lies inside the five-cycle loop (c1 to c3), which the base keeps at or under
 for that reason. REVISION reads 2. Outline, pins, memories and the other port behaviour stay as
 in the base.
 
+The wait at the south port is contention delay too, so the wait correction of a flagged flow
+follows the catch-up rule for TAT_s and the base rule for TAT_p (finding R18).
+
+- At the pop, TAT_s' = TAT_s + Ts while the charge slot t is within the catch-up limit
+  (256 t - TAT_s <= tau_s), else TAT_s' = 256 t - tau_s + Ts, which is a re-anchor and is counted.
+- At the acceptance slot t_a, TAT_s = max(TAT_s', 256 t_a - tau_s + Ts), counted as a re-anchor
+  when the second term wins. Adding the wait, or max(TAT_s', 256 t_a + Ts), would carry the
+  contention delay forward.
+- TAT_p is charged and corrected as in the base, max(TAT_p', 256 t_a + Tp), so the peak bucket
+  still holds at the south port.
+- The sweep's clamp stays as in the base. A clamped TAT_s lies at least 4,096 slots behind ``RT``,
+  beyond any tolerance, so the catch-up limit re-anchors it at the next charge in any case.
+
+The testbench's checker then judges a flagged flow's sustained bucket with the same catch-up rule,
+and its peak bucket as in the base. The test plan of the final revision adds a flagged flow whose
+every cell waits at the south port (it must keep its contracted rate and catch up within tau_s), a
+flagged flow held through a stall longer than a sweep period, and a re-anchor count checked against
+REANCHOR_COUNT.
+
 
 Verification
 ============
@@ -1060,7 +1146,26 @@ fail on a bad model.
    * - exact_skip_in_flight, shift_clamp_in_flight
      - the wrong sweep rule for each form of the correction (R16)
      - fail: flows stop, or leave early
+   * - wait_every_cell
+     - Ts = 10, tau_s = 100, each cell waiting up to 5 slots at the south port (R18)
+     - one cell per 10 slots
+   * - wait_every_cell_shift
+     - as wait_every_cell with the wait added to the TATs (R18)
+     - fails: one cell per 14 slots
 
 There is no model case for the management reset, which does not change the traffic, or for memory
 parity errors, which leave the data intact. The testbench covers both. Its runs are listed against
 the findings in the design review table.
+
+Some bench runs end with directed checks of findings R18 to R23:
+
+- peak: a flow (Ts = 10, tau_s = 100, Tp = 1) whose every cell is held five slots at the south
+  port must leave exactly five slots after each E once TAT_s sets it, while software keeps reading
+  its state word.
+- stall: a flow with T = 10 and no tolerance waits through the stall with its first cell and must
+  leave again within 122 slots of that cell's acceptance.
+- core_reset: a core reset falls in the low half of each of the first six c4 cycles after a commit
+  request, twice. The contract read back must be the old, the staged or the cleared one, whole,
+  and the neighbouring flow's contract unchanged.
+- mgmt_reset: a TABLE_READ that waits for the clear is aborted by a management reset, and the
+  access in the first cycle after it must get its own data.

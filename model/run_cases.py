@@ -66,12 +66,15 @@ class Uplink:
         self.mode = spec.get("mode", "always")
         self.cell_time = spec.get("cell_time", 1.0)
         self.low = [tuple(interval) for interval in spec.get("low", [])]
+        self.low_every = spec.get("low_every")     # [period, length]: low in the first slots of each period
         self.line_free = 0.0
         self.slot = 0
 
     def ready(self, slot):
         self.slot = slot
         if any(first <= slot < last for first, last in self.low):
+            return False
+        if self.low_every and slot % self.low_every[0] < self.low_every[1]:
             return False
         return self.mode == "always" or self.line_free < slot + 1
 

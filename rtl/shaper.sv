@@ -119,20 +119,22 @@ module shaper
   logic        running;
   logic        clear_busy;
   logic        clear_last;
+  logic        clear_second;
   logic [8:0]  clear_index;
   logic [2:0]  phase;
   logic [15:0] slot;
 
   shaper_slot_timer u_slot_timer (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .test_enable (scan_en),
-    .running     (running),
-    .clear_busy  (clear_busy),
-    .clear_last  (clear_last),
-    .clear_index (clear_index),
-    .phase       (phase),
-    .slot        (slot)
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .test_enable  (scan_en),
+    .running      (running),
+    .clear_busy   (clear_busy),
+    .clear_last   (clear_last),
+    .clear_second (clear_second),
+    .clear_index  (clear_index),
+    .phase        (phase),
+    .slot         (slot)
   );
 
   shaper_regs u_regs (
@@ -161,6 +163,7 @@ module shaper
     .table_rdata1           (table_rdata1),
     .table_rdata2           (table_rdata2),
     .clear_busy             (clear_busy),
+    .staging_clear          (clear_second),
     .slot_count             (slot),
     .event_arrival          (event_arrival),
     .event_departure        (event_departure),

@@ -91,9 +91,16 @@ module shaper_background
   logic       sweep_due;
   logic       sweep_now;
 
-  assign contract_access = active & !issued & (path == PATH_CONTRACT) & (phase == 3'd4);
+  // The contract port's turn is registered in c3 by flops without reset, so a core reset asserted
+  // during the access in c4 cannot change the write enable while the memories take it.
+  logic contract_turn;
 
-  assign contract_write = table_op == 2'd0;
+  assign contract_turn = running & (phase == 3'd3) & active & !issued & (path == PATH_CONTRACT);
+
+  always_ff @(posedge clk) begin
+    contract_access <= contract_turn;
+    contract_write <= contract_turn & (table_op == 2'd0);
+  end
 
   assign contract_index = table_index[8:0];
 

@@ -162,23 +162,37 @@ module shaper_eligibility
 
   logic [4:0] inject_used;
   logic [4:0] inject_pending;
+  logic [2:0] commit_inject;
   logic       commit;
 
   assign inject_pending = inject & ~inject_used;
 
-  assign commit = running & (phase == 3'd4) & contract_access & contract_write;
+  // A commit's write inputs come from flops without reset (the turn, the index and the staged words),
+  // so a core reset asserted during the commit lets the three memories finish one whole write.
+  always_ff @(posedge clk) begin
+    commit_inject <= inject_pending[2:0];
+  end
 
-  assign contract_enable = contract_read_op | (running & (phase == 3'd4) & contract_access);
+  assign commit = contract_write;
+
+  assign contract_enable = contract_read_op | contract_access;
 
   assign contract_write_enable = commit;
 
-  assign contract_addr = (phase == 3'd4) ? contract_index : issue_flow;
+  assign contract_addr = contract_access ? contract_index : issue_flow;
 
-  assign contract0_wdata = {parity_of(contract_word0) ^ inject_pending[0], contract_word0};
+  assign contract0_wdata = {parity_of(contract_word0) ^ commit_inject[0], contract_word0};
 
-  assign contract1_wdata = {parity_of(contract_word1) ^ inject_pending[1], contract_word1};
+  assign contract1_wdata = {parity_of(contract_word1) ^ commit_inject[1], contract_word1};
 
-  assign contract2_wdata = {parity_of(contract_word2) ^ inject_pending[2], contract_word2};
+  assign contract2_wdata = {parity_of(contract_word2) ^ commit_inject[2], contract_word2};
+
+  // CONTRACT WRITE CHECK
+  // The write enable of the contract memories falls only with a rising clock edge. A fall while the
+  // clock is low can only come from the asynchronous reset, inside the setup window of the write.
+  always @(negedge contract_write_enable) begin
+    assert (clk);
+  end
 
   // STAGE 1
   op_kind_t             s1_kind;
@@ -880,9 +894,9 @@ module shaper_eligibility
   // PARITY INJECTION
   always_comb begin
     inject_done = '0;
-    inject_done[0] = commit & inject_pending[0];
-    inject_done[1] = commit & inject_pending[1];
-    inject_done[2] = commit & inject_pending[2];
+    inject_done[0] = commit & commit_inject[0];
+    inject_done[1] = commit & commit_inject[1];
+    inject_done[2] = commit & commit_inject[2];
     inject_done[3] = state_write_enable & inject_pending[3];
     inject_done[4] = state_write_enable & inject_pending[4];
   end

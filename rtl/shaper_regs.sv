@@ -25,6 +25,7 @@ module shaper_regs (
   input  logic [31:0] table_rdata1,
   input  logic [31:0] table_rdata2,
   input  logic        clear_busy,
+  input  logic        staging_clear,
   input  logic [15:0] slot_count,
   input  logic        event_arrival,
   input  logic        event_departure,
@@ -231,18 +232,21 @@ module shaper_regs (
   end
 
   // CONTRACT STAGING
-  // Each staging register loads from its own write or from a contract load.
+  // Each staging register loads from its own write or from a contract load. The staging words and the
+  // table index feed the contract memories during a commit, so they have no asynchronous reset. The
+  // staging words are cleared in the second cycle of the clear instead, which a register access
+  // after the reset cannot reach first.
   assign load_done = table_done & (table_op == OP_LOAD);
 
   shaper_clock_gate u_ts_gate (
     .clk         (clk),
-    .enable      (load_done | (write_access & (core_addr == CONTRACT_TS_ADDR))),
+    .enable      (staging_clear | load_done | (write_access & (core_addr == CONTRACT_TS_ADDR))),
     .test_enable (scan_en),
     .gated_clk   (ts_clk)
   );
 
-  always_ff @(posedge ts_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge ts_clk) begin
+    if (staging_clear) begin
       staged_ts <= '0;
     end else begin
       staged_ts <= load_done ? table_rdata0[21:0] : core_wdata[21:0];
@@ -251,13 +255,13 @@ module shaper_regs (
 
   shaper_clock_gate u_tp_gate (
     .clk         (clk),
-    .enable      (load_done | (write_access & (core_addr == CONTRACT_TP_ADDR))),
+    .enable      (staging_clear | load_done | (write_access & (core_addr == CONTRACT_TP_ADDR))),
     .test_enable (scan_en),
     .gated_clk   (tp_clk)
   );
 
-  always_ff @(posedge tp_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge tp_clk) begin
+    if (staging_clear) begin
       staged_tp <= '0;
     end else begin
       staged_tp <= load_done ? table_rdata1[21:0] : core_wdata[21:0];
@@ -266,13 +270,13 @@ module shaper_regs (
 
   shaper_clock_gate u_tau_s_gate (
     .clk         (clk),
-    .enable      (load_done | (write_access & (core_addr == CONTRACT_TAU_S_ADDR))),
+    .enable      (staging_clear | load_done | (write_access & (core_addr == CONTRACT_TAU_S_ADDR))),
     .test_enable (scan_en),
     .gated_clk   (tau_s_clk)
   );
 
-  always_ff @(posedge tau_s_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge tau_s_clk) begin
+    if (staging_clear) begin
       staged_tau_s <= '0;
     end else begin
       staged_tau_s <= load_done ? {table_rdata2[10:0], table_rdata0[30:22]} : core_wdata[19:0];
@@ -281,13 +285,13 @@ module shaper_regs (
 
   shaper_clock_gate u_tau_p_gate (
     .clk         (clk),
-    .enable      (load_done | (write_access & (core_addr == CONTRACT_TAU_P_ADDR))),
+    .enable      (staging_clear | load_done | (write_access & (core_addr == CONTRACT_TAU_P_ADDR))),
     .test_enable (scan_en),
     .gated_clk   (tau_p_clk)
   );
 
-  always_ff @(posedge tau_p_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge tau_p_clk) begin
+    if (staging_clear) begin
       staged_tau_p <= '0;
     end else begin
       staged_tau_p <= load_done ? {table_rdata2[21:11], table_rdata1[30:22]} : core_wdata[19:0];
@@ -296,13 +300,13 @@ module shaper_regs (
 
   shaper_clock_gate u_class_gate (
     .clk         (clk),
-    .enable      (load_done | (write_access & (core_addr == CONTRACT_CLASS_ADDR))),
+    .enable      (staging_clear | load_done | (write_access & (core_addr == CONTRACT_CLASS_ADDR))),
     .test_enable (scan_en),
     .gated_clk   (class_clk)
   );
 
-  always_ff @(posedge class_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge class_clk) begin
+    if (staging_clear) begin
       staged_class <= '0;
     end else begin
       staged_class <= load_done ? table_rdata2[25:22] : core_wdata[3:0];
@@ -341,16 +345,10 @@ module shaper_regs (
     .gated_clk   (table_request_clk)
   );
 
-  always_ff @(posedge table_request_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_op <= OP_COMMIT;
-      table_select <= '0;
-      table_index <= '0;
-    end else begin
-      table_op <= table_op_next;
-      table_select <= table_select_next;
-      table_index <= table_index_next;
-    end
+  always_ff @(posedge table_request_clk) begin
+    table_op <= table_op_next;
+    table_select <= table_select_next;
+    table_index <= table_index_next;
   end
 
   assign table_done = table_req & table_ack;

@@ -6,6 +6,7 @@ module shaper_slot_timer (
   output logic        running,
   output logic        clear_busy,
   output logic        clear_last,
+  output logic        clear_second,
   output logic [8:0]  clear_index,
   output logic [2:0]  phase,
   output logic [15:0] slot
@@ -23,6 +24,9 @@ module shaper_slot_timer (
   assign running = clear_count[9];
 
   assign clear_last = clear_count == 10'd511;
+
+  // Never true in reset, so a clear of registers on it does not follow the asynchronous assertion.
+  assign clear_second = clear_count == 10'd1;
 
   assign clear_index = clear_count[8:0];
 

@@ -241,6 +241,7 @@ module shaper_tb;
   int          free_ready_force;      // -1 automatic, else the level
   int          bounce_handle;         // handed straight back on release_* when issued
   real         watchdog_ns;
+  bit          table_reading;         // a background process keeps reading a state word
 
   typedef struct packed {
     logic [8:0]  flow;
@@ -471,7 +472,7 @@ module shaper_tb;
         eligible_known[flow] = 1'b1;
         eligible_slot[flow] = next_eligible(flow, taken + 1);
         deadline_known[flow] = 1'b0;
-        wait_slack[flow] = charged_late[flow] ? ceil_slot(max2(contract_tau_s[flow], contract_tau_p[flow])) + 1 : 0;
+        wait_slack[flow] = charged_late[flow] ? 2 : 0;
         if (eligible_slot[flow] - taken > 500) begin
           count_far++;
         end
@@ -573,7 +574,8 @@ module shaper_tb;
       end
     end
     departed_once[flow] = 1'b1;
-    // The block charges a descriptor that waited w slots as TAT' + w, later than this by up to its tolerance.
+    // A descriptor that waited is charged at its acceptance only when its correction has been made,
+    // which can cost its flow a slot or two.
     charged_late[flow] = egress_may_hold;
     tat_s[flow] = max2(tat_s[flow], slot * UNIT) + ts;
     tat_p[flow] = max2(tat_p[flow], slot * UNIT) + tp;
@@ -619,8 +621,7 @@ module shaper_tb;
       if (eligible_slot[flow] - slot > 500) begin
         count_far++;
       end
-      // A descriptor that waited in the egress path is charged conservatively by up to its tolerance.
-      wait_slack[flow] = charged_late[flow] ? ceil_slot(max2(tau_s, tau_p)) + 1 : 0;
+      wait_slack[flow] = charged_late[flow] ? 2 : 0;
     end else begin
       eligible_known[flow] = 1'b0;
       backlogged_flows--;
@@ -1243,7 +1244,59 @@ module shaper_tb;
         fail($sformatf("flow %0d left at slot %0d after a held cell, bound %0d", 4 + trial, last_departure_slot[4 + trial], third_bound[trial]));
       end
     end
+    drain(400);
+    held_every_cell();
     check_counters(1'b1);
+  endtask
+
+  // Ts = 10 with tau_s = 100 and a fast peak bucket: every cell waits five slots at the south port.
+  // Charged at acceptance, TAT_s stays 100 slots ahead and the flow keeps one cell per 10 slots. A
+  // correction that adds the wait to TAT_s would give one per 15. Software reads the flow's state
+  // meanwhile, so the corrections share the background engine with table reads.
+  task automatic held_every_cell();
+    localparam int FLOW = 6;
+    logic [31:0] data;
+    longint expected;
+    longint previous;
+    longint checked;
+
+    checked = 0;
+    set_contract(FLOW, 10 * UNIT, 1 * UNIT, 100 * UNIT, 0, 4);
+    for (int i = 0; i < 80; i++) begin
+      script_arrival(FLOW, 0, 1'b0);
+    end
+    table_reading = 1'b1;
+    fork
+      begin
+        while (table_reading) begin
+          write_register(ADDR_TABLE_READ, {12'd0, 4'd3, 7'd0, 9'(FLOW)});
+          read_register(ADDR_TABLE_DATA, data);
+          if (^data !== 1'b0) begin
+            fail($sformatf("state word 0x%08x of flow %0d with odd parity", data, FLOW));
+          end
+        end
+      end
+    join_none
+    wait_departures(FLOW, 1, 300);
+    for (int i = 1; i < 80; i++) begin
+      expected = eligible_slot[FLOW];
+      previous = last_departure_slot[FLOW];
+      hold_uplink(expected, expected + 5);
+      wait_departures(FLOW, i + 1, 100);
+      // Once TAT_s sets E, the correction of the cell before has had four slots or more.
+      if (i >= 20 && expected - previous >= 4 && last_departure_slot[FLOW] != expected + 5) begin
+        fail($sformatf("cell %0d of flow %0d held five slots left at slot %0d, expected %0d", i, FLOW, last_departure_slot[FLOW], expected + 5));
+      end
+      if (i >= 20 && expected - previous >= 4) begin
+        checked++;
+      end
+    end
+    if (checked < 40) begin
+      fail($sformatf("bench: only %0d cells of flow %0d were spaced by TAT_s", checked, FLOW));
+    end
+    table_reading = 1'b0;
+    drain(400);
+    register_master.wait_cycles(200);
   endtask
 
   // PARKED
@@ -1315,6 +1368,8 @@ module shaper_tb;
   task automatic run_stall();
     longint next_sporadic;
     longint arrival;
+    longint stall_end;
+    longint accepted;
     int sporadic;
 
     watchdog_ns = 5.5e6;
@@ -1325,6 +1380,7 @@ module shaper_tb;
     for (int f = 64; f < 82; f++) begin
       set_contract(f, 3000 * UNIT + 17, 2 * UNIT, 4000 * UNIT + 255, 0, 7 - f % 8);
     end
+    set_contract(90, 10 * UNIT, 10 * UNIT, 0, 0, 1);
     use_flows(0, 64, 12);
     pool_limit = 32;
     enable_arrivals();
@@ -1335,13 +1391,31 @@ module shaper_tb;
     wait_slots(1000);
 
     // longer than a 10G PAUSE of 50,331 slots
+    // Flow 90 (T = 10, no tolerance) has its first cell popped as the stall starts, so that cell waits
+    // through the stall and the sweep clamps its TATs on the way. Its second cell is due 10 slots
+    // after the first is accepted.
+    script_arrival(90, 0, 1'b0);
+    script_arrival(90, 0, 1'b0);
     uplink_mode = UPLINK_STALL;
     wait_slots(50400);
     uplink_mode = UPLINK_READY;
+    stall_end = now_slot;
     for (int f = 0; f < 64; f++) begin
       flow_departures[f] = 0;
     end
-    wait_slots(2500);
+    if (flow_departures[90] != 0) begin
+      fail("bench: flow 90 left before the stall");
+    end
+    wait_departures(90, 1, 100);
+    accepted = last_departure_slot[90];
+    if (accepted > stall_end + 48) begin
+      fail($sformatf("flow 90 left first at slot %0d, %0d slots after the stall, so it never waited in it", accepted, accepted - stall_end));
+    end
+    wait_departures(90, 2, 300);
+    if (last_departure_slot[90] > accepted + 10 + 64 + 48) begin
+      fail($sformatf("flow 90 accepted at slot %0d after the stall left again at slot %0d", accepted, last_departure_slot[90]));
+    end
+    wait_slot(stall_end + 2500);
     for (int f = 0; f < 64; f++) begin
       if (flow_departures[f] < 3) begin
         fail($sformatf("flow %0d sent %0d cells in the 2,500 slots after the stall", f, flow_departures[f]));
@@ -1652,6 +1726,94 @@ module shaper_tb;
     wait_slots(800);
     drain(2000);
     check_counters(1'b1);
+    commit_under_reset();
+  endtask
+
+  // A core reset falls in the low half of the first to sixth c4 cycle after a commit's request, so
+  // some tries land in the cycle in which the contract memories take the write. The write inputs
+  // must not follow the reset (an assertion in the block checks that), and the contract read back
+  // is one whole contract: the old one, the staged one, or the cleared staging that the register
+  // crossing commits again after the reset. Flow 301 is never touched.
+  task automatic commit_under_reset();
+    localparam int FLOW = 300;
+    logic [31:0] data;
+    logic [31:0] loaded [5];
+    logic [31:0] choice [3][5];
+    bit acknowledged;
+    bit done;
+    bit match;
+    int found;
+    int c4_seen;
+
+    set_contract(FLOW + 1, 777 * UNIT + 7, 33 * UNIT + 3, 2222 * UNIT + 2, 111 * UNIT + 1, 5 | 8);
+    set_contract(FLOW, 100 * UNIT, 10 * UNIT, 0, 0, 0);
+    for (int offset = 0; offset < 12; offset++) begin
+      choice[0] = '{32'(contract_ts[FLOW]), 32'(contract_tp[FLOW]), 32'(contract_tau_s[FLOW]), 32'(contract_tau_p[FLOW]), 32'(contract_class[FLOW])};
+      stage_contract((200 + offset) * UNIT + offset, (20 + offset) * UNIT + 1, (offset * 150) * UNIT + 3, (offset * 60) * UNIT + 5, (offset % 8) | ((offset % 2) << 3));
+      choice[1] = '{32'(staged_ts), 32'(staged_tp), 32'(staged_tau_s), 32'(staged_tau_p), 32'(staged_class)};
+      choice[2] = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+      done = 1'b0;
+      fork
+        begin
+          register_master.access(1'b1, ADDR_CONTRACT_COMMIT, 32'(FLOW), data, acknowledged);
+          if (!acknowledged) begin
+            fail("commit across a core reset was not acknowledged");
+          end
+          done = 1'b1;
+        end
+      join_none
+      // The cycle ending at edge n is c4 when (n - base_cycle) % 5 == 4.
+      @(posedge reg_req);
+      c4_seen = 0;
+      while (c4_seen <= offset % 6) begin
+        @(posedge core_clk);
+        #0.1;
+        if ((cycle + 1 - base_cycle) % SLOT_CYCLES == 4) begin
+          c4_seen++;
+        end
+      end
+      #(period_ns * 0.75 - 0.1);
+      core_rst_n = 1'b0;
+      repeat (16) @(posedge core_clk);
+      #5.1;
+      core_rst_n = 1'b1;
+      staged_known = 1'b0;
+      while (!done) @(posedge core_clk);
+      if (!aligned) begin
+        wait_aligned();
+      end
+      write_register(ADDR_CONTRACT_LOAD, 32'(FLOW));
+      read_register(ADDR_CONTRACT_TS, loaded[0]);
+      read_register(ADDR_CONTRACT_TP, loaded[1]);
+      read_register(ADDR_CONTRACT_TAU_S, loaded[2]);
+      read_register(ADDR_CONTRACT_TAU_P, loaded[3]);
+      read_register(ADDR_CONTRACT_CLASS, loaded[4]);
+      found = -1;
+      for (int c = 2; c >= 0; c--) begin
+        match = 1'b1;
+        for (int w = 0; w < 5; w++) begin
+          if (loaded[w] != choice[c][w]) begin
+            match = 1'b0;
+          end
+        end
+        if (match) begin
+          found = c;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("flow %0d holds a mixed contract after a reset during its commit (TS 0x%0x, TP 0x%0x, class 0x%0x)", FLOW, loaded[0], loaded[1], loaded[4]));
+      end
+      contract_ts[FLOW] = loaded[0];
+      contract_tp[FLOW] = loaded[1];
+      contract_tau_s[FLOW] = loaded[2];
+      contract_tau_p[FLOW] = loaded[3];
+      contract_class[FLOW] = loaded[4];
+      write_register(ADDR_CONTRACT_LOAD, 32'(FLOW + 1));
+      expect_register(ADDR_CONTRACT_TS, 32'(contract_ts[FLOW + 1]), "CONTRACT_TS of a flow beside a commit cut by a reset");
+      expect_register(ADDR_CONTRACT_TAU_S, 32'(contract_tau_s[FLOW + 1]), "CONTRACT_TAU_S of a flow beside a commit cut by a reset");
+      expect_register(ADDR_CONTRACT_CLASS, 32'(contract_class[FLOW + 1]), "CONTRACT_CLASS of a flow beside a commit cut by a reset");
+      staged_known = 1'b0;
+    end
   endtask
 
   // MANAGEMENT RESET
@@ -1737,6 +1899,55 @@ module shaper_tb;
     recirculate_flows.delete();
     drain(2000);
     check_counters(1'b1);
+    aborted_table_read();
+  endtask
+
+  // A TABLE_READ of state A waits for the clear after a core reset when a management reset aborts
+  // it. The first access after that reset reads a wheel entry, and TABLE_DATA must then hold the
+  // wheel word, not the state word that the old access fetches when the clear ends.
+  task automatic aborted_table_read();
+    logic [31:0] data;
+    logic [31:0] wheel_word;
+    logic [31:0] state_word;
+    bit acknowledged;
+
+    #2.3;
+    core_rst_n = 1'b0;
+    repeat (20) @(posedge core_clk);
+    #4.4;
+    core_rst_n = 1'b1;
+    repeat (10) @(posedge core_clk);
+    fork
+      begin
+        register_master.access(1'b1, ADDR_TABLE_READ, {12'd0, 4'd3, 7'd0, 9'd5}, data, acknowledged);
+        if (acknowledged) begin
+          fail("bench: the table read finished before the management reset");
+        end
+      end
+    join_none
+    @(posedge reg_req);
+    repeat (6) @(posedge mgmt_clk);
+    #11.7;
+    mgmt_rst_n = 1'b0;
+    repeat (5) @(posedge mgmt_clk);
+    #7.9;
+    mgmt_rst_n = 1'b1;
+    if (aligned) begin
+      fail("bench: the clear ended before the management reset");
+    end
+    write_register(ADDR_TABLE_READ, {12'd0, 4'd6, 7'd0, 9'd9});
+    read_register(ADDR_TABLE_DATA, data);
+    write_register(ADDR_TABLE_READ, {12'd0, 4'd6, 7'd0, 9'd9});
+    read_register(ADDR_TABLE_DATA, wheel_word);
+    write_register(ADDR_TABLE_READ, {12'd0, 4'd3, 7'd0, 9'd5});
+    read_register(ADDR_TABLE_DATA, state_word);
+    if (wheel_word == state_word) begin
+      fail("bench: the wheel and state words read alike");
+    end
+    if (data != wheel_word) begin
+      fail($sformatf("TABLE_DATA 0x%08x after a table read that followed a management reset, expected the wheel word 0x%08x (state word 0x%08x)", data, wheel_word, state_word));
+    end
+    wait_aligned();
   endtask
 
   // REGISTERS
@@ -2093,6 +2304,7 @@ module shaper_tb;
     free_ready_force = -1;
     bounce_handle = -1;
     watchdog_ns = 3.0e6;
+    table_reading = 1'b0;
     starvation_check = !$test$plusargs("diagnose");
     egress_may_hold = 1'b0;
     reset_arrival_pending = 1'b0;
