@@ -76,13 +76,28 @@ model-check:
 
 # SIGNOFF
 ci-signoff:
-	signoff run signoff/shaper.toml --only lock,design,bench,mutants --out build/signoff_ci -j $(THREADS)
+	signoff run signoff/shaper.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci -j $(THREADS)
 
 early: place
 	signoff run signoff/shaper.toml --early $(PNR_PLACED_ODB) --out build/signoff_early -j $(THREADS)
 
-signoff: synth final scan-flush reset-xcheck floorplan-check scan-flush-bad reset-xcheck-bad floorplan-check-bad
-	signoff run signoff/shaper.toml -j $(THREADS)
+# The whole sign-off of the base: the layout to GDS, the project's own checks on the final netlist
+# and database, then every check of the sign-off command. Every step runs even after a failure.
+OWN_CHECKS := scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad clock-check clock-check-bad \
+  floorplan-check floorplan-check-bad
+
+signoff:
+	@$(MAKE) --no-print-directory synth
+	@$(MAKE) --no-print-directory gds
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check DFT_PLACED_ODB=$(PNR_FINAL_ODB); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "OWN CHECK FAILED: $$check"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed" | tee build/own-checks.txt
+	signoff run signoff/shaper.toml --out build/signoff/shaper -j $(THREADS)
+	@cat build/own-checks.txt
+	@! grep -q ' [1-9][0-9]* failed' build/own-checks.txt
 
 # CI
 # Every step runs even after a failure, so one landing shows all that broke. Steps after synthesis need its netlist.

@@ -46,7 +46,7 @@ set link_h [microns [[[find_macro u_link_lo] getMaster] getHeight]]
 set west_end 200.0           ;# register port, crossing, counters, reset and scan entry
 set east_end 360.0           ;# ingress and egress FIFOs, free-list manager
 set macro_gap 60.0           ;# between neighbouring SRAMs in a row and between the stations
-set channel 200.0            ;# least height of the logic channel between the rows
+set channel $::env(PNR_CHANNEL) ;# least height of the logic channel between the rows
 set port1_strip 24.0         ;# least height of the rows under a dual-port macro's port-1 edge
 set edge_margin 5.0          ;# least die margin beyond the flush macros, for the tie-off routes
 set side_margin 10.0         ;# die margin on the west and east edges
@@ -72,7 +72,12 @@ set column_pitch [snap [expr {max($north_w, $state_w) + $macro_gap}] $site_w]
 set queue_station_x [expr {$sched_x + 3 * $column_pitch}]
 set queue_station_w [snap [expr {max($queue_w, 2 * $link_w + $macro_gap)}] $site_w]
 set east_x [expr {$queue_station_x + $queue_station_w}]
-set core_x1 [snap [expr {$east_x + $east_end}] $site_w]
+# The east end grows where the channel's height would take the outline under 3.5:1.
+set min_aspect 3.5
+set core_x1 [snap [expr {max($east_x + $east_end, $core_x0 + $min_aspect * ($core_y1 - $core_y0))}] $site_w]
+if {$core_x1 - $core_x0 < $min_aspect * ($core_y1 - $core_y0)} {
+  set core_x1 [expr {$core_x1 + $site_w}]
+}
 
 set die_x1 [expr {$core_x1 + $core_x0}]
 set die_y1 [expr {$core_y1 + $core_y0}]

@@ -16,7 +16,7 @@ file mkdir $reports
 # TIE CELLS AND BUFFERS
 # One tie cell for each tied pin, so that no constant net spans the block. Synthesis buffers
 # go afterwards, so that timing-driven placement and repair buffer from the placement.
-set tie_library [get_name [get_property [get_lib_cells sky130_fd_sc_hd__conb_1] library]]
+set tie_library [get_name [get_property [lindex [get_lib_cells sky130_fd_sc_hd__conb_1] 0] library]]
 repair_tie_fanout -separation 0 $tie_library/sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 0 $tie_library/sky130_fd_sc_hd__conb_1/HI
 remove_buffers
@@ -342,17 +342,6 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
-
-# GLOBAL ROUTE TRIAL
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-global_route -verbose -allow_congestion -congestion_iterations 10 -congestion_report_file $reports/congestion.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_tns -digits 3
 
 # PICTURE
 save_image -width 2400 $::env(PNR_DIR)/place.png

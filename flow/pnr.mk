@@ -9,8 +9,11 @@ PNR_MACRO_VIEWS ?= $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram
   $(PNR_MACRO_DIR)/$(macro).lef $(PNR_MACRO_DIR)/$(macro).lib)
 
 # SETTINGS
+PYTHON_EXE ?= python3
 PNR_THREADS ?= 4
+PNR_ROUTE_THREADS ?= 8
 PNR_PLACE_DENSITY ?= 0.60
+PNR_CHANNEL ?= 320.0
 PNR_MAX_ROUTING_LAYER ?= met4
 PNR_UTILIZATION_LIMIT ?= 46.0
 
@@ -18,11 +21,17 @@ PNR_FLOORPLAN_ODB = $(PNR_DIR)/2_floorplan.odb
 PNR_SCAN_ODB = $(PNR_DIR)/3_scan.odb
 PNR_PDN_ODB = $(PNR_DIR)/4_pdn.odb
 PNR_PLACED_ODB = $(PNR_DIR)/6_place.odb
+PNR_CTS_ODB = $(PNR_DIR)/7_cts.odb
+PNR_GROUTE_ODB = $(PNR_DIR)/8_groute.odb
+PNR_DROUTE_ODB = $(PNR_DIR)/9_droute.odb
+PNR_FINAL_ODB = $(PNR_DIR)/final.odb
+PNR_FINAL_GDS = $(PNR_DIR)/final.gds
 
-PNR_SETTINGS = $(PNR_THREADS) $(PNR_PLACE_DENSITY) $(PNR_MAX_ROUTING_LAYER) $(PNR_PLATFORM_DIR)
+PNR_SETTINGS = $(PNR_THREADS) $(PNR_ROUTE_THREADS) $(PNR_CHANNEL) $(PNR_PLACE_DENSITY) $(PNR_MAX_ROUTING_LAYER) $(PNR_PLATFORM_DIR)
 PNR_ENV = PLATFORM_DIR=$(PNR_PLATFORM_DIR) PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) \
   PNR_SDC=$(PNR_SDC) PNR_MACRO_DIR=$(PNR_MACRO_DIR) PNR_THREADS=$(PNR_THREADS) \
-  PNR_PLACE_DENSITY=$(PNR_PLACE_DENSITY) PNR_MAX_ROUTING_LAYER=$(PNR_MAX_ROUTING_LAYER) \
+  PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS) \
+  PNR_PLACE_DENSITY=$(PNR_PLACE_DENSITY) PNR_CHANNEL=$(PNR_CHANNEL) PNR_MAX_ROUTING_LAYER=$(PNR_MAX_ROUTING_LAYER) \
   PNR_UTILIZATION_LIMIT=$(PNR_UTILIZATION_LIMIT) \
   QT_QPA_PLATFORM=offscreen
 
@@ -44,7 +53,8 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: pnr-force floorplan scan pdn place floorplan-check floorplan-check-bad
+.PHONY: pnr-force floorplan scan pdn place cts groute droute final gds floorplan-check floorplan-check-bad \
+  clock-check clock-check-bad
 
 $(PNR_FLOORPLAN_ODB): flow/floorplan.tcl flow/common.tcl $(PNR_NETLIST) $(PNR_MACRO_VIEWS) pnr-force
 	$(call pnr_stage,2_floorplan,flow/floorplan.tcl)
@@ -58,10 +68,46 @@ $(PNR_PDN_ODB): flow/pdn.tcl flow/common.tcl $(PNR_SCAN_ODB) pnr-force
 $(PNR_PLACED_ODB): flow/place.tcl flow/common.tcl $(PNR_PDN_ODB) $(PNR_SDC) pnr-force
 	$(call pnr_stage,6_place,flow/place.tcl)
 
+$(PNR_CTS_ODB): flow/cts.tcl flow/clock_balance.tcl flow/common.tcl $(PNR_PLACED_ODB) $(PNR_SDC) pnr-force
+	$(call pnr_stage,7_cts,flow/cts.tcl)
+
+$(PNR_GROUTE_ODB): flow/groute.tcl flow/common.tcl $(PNR_CTS_ODB) $(PNR_SDC) pnr-force
+	$(call pnr_stage,8_groute,flow/groute.tcl)
+
+$(PNR_DROUTE_ODB): flow/droute.tcl flow/common.tcl $(PNR_GROUTE_ODB) pnr-force
+	$(call pnr_stage,9_droute,flow/droute.tcl)
+
+$(PNR_FINAL_ODB): flow/final.tcl flow/common.tcl $(PNR_DROUTE_ODB) pnr-force
+	$(call pnr_stage,final,flow/final.tcl)
+
+# GDS
+# KLayout reads the LEF paths of its technology file from the DEF's folder, and without them the
+# stream loses its vias with only a warning.
+PNR_GDS_FILES = $(PNR_PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
+  $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8,\
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
+
+$(PNR_FINAL_GDS): $(PNR_FINAL_ODB)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_PLATFORM_DIR)/sky130hd.lyt \
+	  --output $(PNR_DIR)/klayout.lyt --reference-dir $(PNR_DIR) \
+	  --lef-files $(PNR_PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PNR_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(filter %.lef,$(PNR_MACRO_VIEWS))
+	klayout -zz -rd design_name=shaper -rd in_def=$(PNR_DIR)/final.def -rd in_files="$(PNR_GDS_FILES)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@.new -rd tech_file=$(PNR_DIR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
+	@if grep -q -i 'warning' $(PNR_DIR)/logs/gds.log; then grep -i warning $(PNR_DIR)/logs/gds.log | head; \
+	  echo "the stream gave warnings"; exit 1; fi
+	mv $@.new $@
+
 floorplan: $(PNR_FLOORPLAN_ODB)
 scan: $(PNR_SCAN_ODB)
 pdn: $(PNR_PDN_ODB)
 place: $(PNR_PLACED_ODB)
+cts: $(PNR_CTS_ODB)
+groute: $(PNR_GROUTE_ODB)
+droute: $(PNR_DROUTE_ODB)
+final: $(PNR_FINAL_ODB)
+gds: $(PNR_FINAL_GDS)
 
 # FLOORPLAN AND SCAN CHECK
 floorplan-check: $(PNR_PLACED_ODB)
@@ -80,4 +126,30 @@ floorplan-check-bad: $(PNR_PLACED_ODB)
 	else \
 	  tail -n 20 $(PNR_DIR)/logs/check_broken.log; \
 	  echo "floorplan check stopped without finding the moved pin"; exit 1; \
+	fi
+
+# CLOCK TREE CHECK
+# Skew over the core_clk sinks and the port registers' offset from the mean arrival, on the tree
+# stage's database, and on the final one once it exists.
+PNR_CLOCK_ODB ?= $(if $(wildcard $(PNR_FINAL_ODB)),$(PNR_FINAL_ODB),$(PNR_CTS_ODB))
+
+clock-check: $(PNR_CLOCK_ODB)
+	$(PNR_ENV) PNR_CHECK_ODB=$(PNR_CLOCK_ODB) openroad -no_init -exit scripts/clock_skew.tcl \
+	  > $(PNR_DIR)/logs/clock_check.log 2>&1 || { grep -E '^(PASS|FAIL)|clock check' $(PNR_DIR)/logs/clock_check.log; \
+	  tail -n 5 $(PNR_DIR)/logs/clock_check.log; exit 1; }
+	@grep -E '^(PASS|FAIL)|^parasitics|sinks:|registers:|clock check' $(PNR_DIR)/logs/clock_check.log
+
+# The check must fail on a copy with eight delay cells ahead of the queue SRAM's clock pin.
+clock-check-bad: $(PNR_CTS_ODB)
+	$(PNR_ENV) PNR_CHECK_ODB=$(PNR_CTS_ODB) PNR_BROKEN_ODB=$(PNR_DIR)/broken_clock.odb \
+	  openroad -no_init -exit scripts/break_clock.tcl > $(PNR_DIR)/logs/break_clock.log 2>&1
+	@if $(PNR_ENV) PNR_CHECK_ODB=$(PNR_DIR)/broken_clock.odb openroad -no_init -exit \
+	    scripts/clock_skew.tcl > $(PNR_DIR)/logs/clock_check_broken.log 2>&1; then \
+	  echo "clock check passed a broken tree"; exit 1; \
+	elif grep -q '^FAIL skew_slow: .*u_queue.u_macro/clk0' $(PNR_DIR)/logs/clock_check_broken.log; then \
+	  grep '^FAIL' $(PNR_DIR)/logs/clock_check_broken.log; \
+	  echo "clock check rejected the broken tree, as it must"; \
+	else \
+	  tail -n 20 $(PNR_DIR)/logs/clock_check_broken.log; \
+	  echo "clock check stopped without finding the late SRAM clock"; exit 1; \
 	fi

@@ -69,3 +69,85 @@ reason = "scan flops and chains are inserted during placement, and the scan outp
 
 [power]
 workload = "test=workload"
+# The met5 straps' ends on the west and east die edges, where the chip's straps continue them.
+# Printed by scripts/power_sources.tcl from the grid stage's database.
+sources.VDD = [
+  ["met5", 1.00, 20.00],
+  ["met5", 1.00, 80.00],
+  ["met5", 1.00, 140.00],
+  ["met5", 1.00, 200.00],
+  ["met5", 1.00, 260.00],
+  ["met5", 1.00, 320.00],
+  ["met5", 1.00, 380.00],
+  ["met5", 1.00, 440.00],
+  ["met5", 1.00, 500.00],
+  ["met5", 1.00, 560.00],
+  ["met5", 1.00, 620.00],
+  ["met5", 1.00, 680.00],
+  ["met5", 1.00, 740.00],
+  ["met5", 1.00, 800.00],
+  ["met5", 1.00, 860.00],
+  ["met5", 1.00, 920.00],
+  ["met5", 1.00, 980.00],
+  ["met5", 1.00, 1040.00],
+  ["met5", 1.00, 1100.00],
+  ["met5", 3960.98, 20.00],
+  ["met5", 3960.98, 80.00],
+  ["met5", 3960.98, 140.00],
+  ["met5", 3960.98, 200.00],
+  ["met5", 3960.98, 260.00],
+  ["met5", 3960.98, 320.00],
+  ["met5", 3960.98, 380.00],
+  ["met5", 3960.98, 440.00],
+  ["met5", 3960.98, 500.00],
+  ["met5", 3960.98, 560.00],
+  ["met5", 3960.98, 620.00],
+  ["met5", 3960.98, 680.00],
+  ["met5", 3960.98, 740.00],
+  ["met5", 3960.98, 800.00],
+  ["met5", 3960.98, 860.00],
+  ["met5", 3960.98, 920.00],
+  ["met5", 3960.98, 980.00],
+  ["met5", 3960.98, 1040.00],
+  ["met5", 3960.98, 1100.00],
+]
+sources.VSS = [
+  ["met5", 1.00, 14.00],
+  ["met5", 1.00, 74.00],
+  ["met5", 1.00, 134.00],
+  ["met5", 1.00, 194.00],
+  ["met5", 1.00, 254.00],
+  ["met5", 1.00, 314.00],
+  ["met5", 1.00, 374.00],
+  ["met5", 1.00, 434.00],
+  ["met5", 1.00, 494.00],
+  ["met5", 1.00, 554.00],
+  ["met5", 1.00, 614.00],
+  ["met5", 1.00, 674.00],
+  ["met5", 1.00, 734.00],
+  ["met5", 1.00, 794.00],
+  ["met5", 1.00, 854.00],
+  ["met5", 1.00, 914.00],
+  ["met5", 1.00, 974.00],
+  ["met5", 1.00, 1034.00],
+  ["met5", 1.00, 1094.00],
+  ["met5", 3960.98, 14.00],
+  ["met5", 3960.98, 74.00],
+  ["met5", 3960.98, 134.00],
+  ["met5", 3960.98, 194.00],
+  ["met5", 3960.98, 254.00],
+  ["met5", 3960.98, 314.00],
+  ["met5", 3960.98, 374.00],
+  ["met5", 3960.98, 434.00],
+  ["met5", 3960.98, 494.00],
+  ["met5", 3960.98, 554.00],
+  ["met5", 3960.98, 614.00],
+  ["met5", 3960.98, 674.00],
+  ["met5", 3960.98, 734.00],
+  ["met5", 3960.98, 794.00],
+  ["met5", 3960.98, 854.00],
+  ["met5", 3960.98, 914.00],
+  ["met5", 3960.98, 974.00],
+  ["met5", 3960.98, 1034.00],
+  ["met5", 3960.98, 1094.00],
+]

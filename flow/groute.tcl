@@ -1,0 +1,64 @@
+read_db $::env(PNR_DIR)/7_cts.odb
+source flow/common.tcl
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+set reports $::env(PNR_DIR)/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+# met5 carries only the supply straps. The channel's horizontal tracks on met1 and met3 bind, so
+# met3 keeps all of its tracks and met1 and met2 only the room that pin access needs.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.05
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -verbose -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $reports/groute_congestion.rpt
+
+# REPAIR ON ROUTED WIRES
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin 0.08 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
+
+# ANTENNAS
+# The SRAM LEF copies carry gate areas, so the nets into the macros are counted too.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+write_db $::env(PNR_DIR)/8_groute.odb
+write_guides $::env(PNR_DIR)/8_groute.guide
+
+# TIMING ON GLOBAL ROUTES
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+  > $reports/groute_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 >> $reports/groute_paths.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# The database is kept for the congestion map, but detailed routing starts only without overflow.
+foreach report {groute_congestion.rpt groute_congestion_repair.rpt} {
+  set file [open $reports/$report]
+  set overflow [regexp -all {violation type} [read $file]]
+  close $file
+  if {$overflow > 0} {
+    error "$overflow overflowed global-route edges in $report"
+  }
+}
