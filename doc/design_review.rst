@@ -180,8 +180,11 @@ access in the first cycle after it, which no finding concerned.
        scan, repair buffers and taps) fills to 22%. Reaching 43% in the base needs a length of
        3,390 um (3.16:1) with about 190 um left for both end stations.
      - serious
-     - Open. The outline is decided at RTL freeze from the placed area of both revisions. The plan
-       records the derivation, and the present outline (3.51:1, 30.9%) is the routable one.
+     - Decided at RTL freeze, against the utilization target. Global routing of the base overflowed
+       in the middle of the scheduler channel up to a channel of 255 um and routed at 329 um, which
+       sets a core of 4,161.16 x 1,188.64 um (3.50:1) and about 23% utilization (run 13). 43% at
+       that height would need a core 3,240 um long, 40 um more than the macro rows alone. The
+       utilization target stays unmet, and the plan records the derivation.
      - utilization measured by the floorplan check script at placement, signoff placement areas
    * - R18
      - Ts = 10, tau_s = 100 and a fast peak bucket. A backlogged flow is popped at slot 0 with

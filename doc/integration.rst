@@ -3,10 +3,10 @@ Savaii-SHP shaper integration notes
 ===================================
 
 The shaper is one hardened block placed in the channel between the buffer manager (north) and the
-uplink egress (south). Its outline is a rectangle with the long edges north and south, today a die of
-3,779.82 x 1,088.00 um (core 3,759.58 x 1,071.68 um, 3.51:1). The final outline is fixed at RTL
-freeze (see the plan, Sizes and margins). The block takes signals on met1 to met4 and power through met5 straps
-that continue the chip's own grid.
+uplink egress (south). Its outline, fixed at RTL freeze, is a rectangle with the long edges north and
+south: a die of 4,181.40 x 1,204.96 um (core 4,161.16 x 1,188.64 um, 3.50:1, see the plan, Sizes
+and margins). The block takes signals on met1 to met4 and power through met5 straps that continue
+the chip's own grid.
 These notes give what the chip top needs: pins, straps, the IR budget, resets, scan and the views
 handed off. Port behaviour is in the interface notes.
 
@@ -31,7 +31,7 @@ spread evenly over its span. The east edge has none.
        ``free_valid``, ``release_handle[0]`` to ``release_handle[9]``, ``release_ready``,
        ``release_valid``
      - 46
-     - over the east end, from 20 um east of the last macro to 20 um short of the core's east edge
+     - over the east end, from 10 um east of the last macro to 10 um short of the core's east edge
    * - south
      - from west to east: ``depart_data[0]`` to ``depart_data[22]``, ``depart_ready``,
        ``depart_valid``
@@ -42,7 +42,7 @@ spread evenly over its span. The east edge has none.
        ``reg_rdata[0]`` to ``reg_rdata[31]``, ``reg_req``, ``reg_wdata[0]`` to
        ``reg_wdata[31]``, ``reg_write``
      - 80
-     - from 20 um above the core's south edge to the top of the south macro row
+     - from 10 um above the core's south edge to the top of the south macro row
    * - west, middle
      - from south to north: ``mgmt_rst_n``, ``mgmt_clk``, ``core_clk``, ``core_rst_n``,
        ``scan_mode``, ``scan_en``
@@ -51,7 +51,7 @@ spread evenly over its span. The east edge has none.
    * - west, north part
      - from south to north: ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
      - 16
-     - from the bottom of the north macro row to 20 um below the core's north edge
+     - from the bottom of the north macro row to 10 um below the core's north edge
    * - east
      - none
      - 0
@@ -82,11 +82,11 @@ straps connected on at least one edge.
    * - ``VSS``
      - 3.0 um
      - 60 um
-     - 14 um, then every 60 um: 14, 74, 134, ..., 1,034 um (18 straps)
+     - 14 um, then every 60 um: 14, 74, 134, ..., 1,094 um (19 straps)
    * - ``VDD``
      - 3.0 um
      - 60 um
-     - 20 um, then every 60 um: 20, 80, 140, ..., 1,040 um (18 straps)
+     - 20 um, then every 60 um: 20, 80, 140, ..., 1,100 um (19 straps)
 
 A pair of straps fits in the rows under the dual-port SRAMs, and each SRAM is crossed by at least
 six pairs, with 14 (32x512) or 16 (8x1024) via4 stacks per net onto its rings. The chip top must

@@ -813,13 +813,16 @@ Clocks
      - 40 ns
      - the register port's handshake and crossing flops only, in the west end
 
-- ``core_clk`` enters at the west edge at the height of the channel. A trunk runs east along the
-  channel through both stations, and the tree is balanced below it. The skew across the block is
-  within 0.7 ns, because the tree spans the 4 mm outline.
+- ``core_clk`` enters at the west edge at the height of the channel. A trunk of buffers, one every
+  300 um, runs east along the channel to the roots of the tree, which the tree builder balances
+  below it. The skew across the block, measured at the registers and SRAM clock pins, is within
+  0.7 ns, because the tree spans the 4 mm outline. Leaf nets that arrive early are delayed by
+  buffer stages until every sink lies within 0.5 ns of the latest at the slow corner.
 - Flops on port paths stay within 0.5 ns of the mean clock arrival. The port budgets count from
   that mean.
 - The SRAM clock pins are on the same tree as the flops, so the read data that is registered in
-  the cycle after each read is timed from the same edge.
+  the cycle after each read is timed from the same edge. Each pin has a buffer of its own at the
+  level of the leaf buffers, fed from the net that feeds the leaf buffer of the nearest flop.
 - The clocks are asynchronous. The crossings are the register request level (to ``core_clk``),
   the acknowledge level (to ``mgmt_clk``), the held address, write data and read data, the interrupt
   level and the two reset releases. Each level crosses through a two-flop synchronizer behind a
@@ -973,58 +976,57 @@ Sizes and margins
      - 2.398 mm2
      - 7 x 0.2845 + 2 x 0.2033
    * - scheduler channel height
-     - 211.4 um
-     - between the state and contract rows; the least height at which global route keeps its
-       overflow local (runs 02 to 05)
+     - 328.7 um
+     - between the state and contract rows; the least height at which global routing of the
+       base had no overflow (runs 02 to 13)
    * - queue channel height
-     - 204.5 um
+     - 321.8 um
      - between the link and queue rows
    * - core height
-     - 1,071.68 um
-     - two macro rows (833.1 um), port-1 strip (24.6 um) and channel (211.4 um), on the macros'
+     - 1,188.64 um
+     - two macro rows (833.1 um), port-1 strip (24.6 um) and channel (328.7 um), on the macros'
        6.9 um grid and the row grid
    * - macro span, west to east
      - 3,199.1 um
      - 3 x (683.1 + 59.8) + 2 x 455.3 + 59.8
    * - core
-     - 3,759.58 x 1,071.68 um, 3.51:1
-     - 200.1 + 3,199.1 + 360.4; die 3,779.82 x 1,088.00 um
+     - 4,161.16 x 1,188.64 um, 3.50:1
+     - 200.1 + 3,199.1 + 762.0, the east end grown to keep 3.5:1; die 4,181.40 x 1,204.96 um
    * - placeable area
-     - 1.412 mm2
-     - core (4.029) less macros (2.398), halos and gap blockages (0.219)
+     - 2.330 mm2
+     - core (4.946) less macros (2.398), halos and gap blockages (0.218)
    * - standard-cell area of the base at synthesis
-     - 0.259 mm2 (29,665 cells)
-     - FIFO depth 48, typical library, before scan, layout buffering and clock tree
-   * - standard-cell area of the base, placed
-     - 0.437 mm2 (57,795 cells, taps included)
-     - run 07: scan flops, repair buffers and taps
-   * - utilization of the base, placed
-     - 30.9%
-     - run 07
+     - 0.266 mm2 (29,711 cells)
+     - RTL of commit a45f788, FIFO depth 48, typical library, before scan, layout buffering and
+       clock tree
+   * - standard-cell area of the base after global routing
+     - 0.530 mm2 (74,237 cells, taps included)
+     - run 13: scan flops, tree, balance and repair buffers, antenna diodes and taps
+   * - utilization of the base after global routing
+     - 22.8%
+     - run 13
    * - final outline
-     - to be decided at RTL freeze
-     - see below
+     - die 4,181.40 x 1,204.96 um, core 4,161.16 x 1,188.64 um
+     - fixed at RTL freeze
 
 Utilization is the standard-cell area (every placed cell except fill and decap) over the placeable
 core, which is the core less the macro footprints, their halos and the hard blockages. The core
-height is fixed by the two macro rows and the channel, so each um of length adds 1,071.68 um2 of
+height is fixed by the two macro rows and the channel, so each um of length adds 1,188.64 um2 of
 core, and for a length W in um
 
-- placeable = 1,071.68 W - 2.617 mm2.
+- placeable = 1,188.64 W - 2.616 mm2.
 
-The outline is bound by the macros and the channel's routing, not by the cells. Two targets pull
-apart:
+The outline is bound by the macros and the channel's routing, not by the cells:
 
-- At 4:1 the length would be 4,287 um and the placeable area 1.977 mm2, which the placed base
-  fills to 22%.
-- For 43% in the base (0.437 mm2 placed) W is 3,390 um, a ratio of 3.16:1, which leaves about
-  190 um for both ends together, against 560 um today. The final revision, at about 8% more logic,
-  would then sit near 46%.
+- The base routed globally without overflow only with a channel of 329 um (runs 10 to 13). Up to
+  255 um the middle of the scheduler channel overflowed on its horizontal tracks.
+- For 43% in the base (0.530 mm2 after global routing) W would be 3,240 um, 40 um more than the
+  two macro rows alone and a ratio of 2.7:1.
+- The east end therefore keeps the outline at 3.5:1, and the base sits at about 23%.
 
 The specification's 4:1 outline and 46% utilization can therefore not both be met with two rows of
-macros and a channel that routes, and the outline is decided at RTL freeze from the placed area of
-both revisions (finding R17). The present outline (3.51:1, 30.9%) is the routable one of runs 02 to
-07.
+macros and a channel that routes. The outline above is fixed at RTL freeze, and the utilization
+target stays unmet (finding R17).
 
 Pins by edge
 ------------

@@ -1,7 +1,7 @@
 # The tree builder left the core_clk sinks spread over about 1.3 ns at the slow corner, against the
 # 0.7 ns allowed. Each leaf net whose sinks arrive early gets buffers between its driver and its
-# sinks, enough to bring its earliest sink within the window below the latest one, without moving
-# its latest sink past it.
+# sinks (clkbuf_4 stages, a clkbuf_16 last), enough to bring its earliest sink within the window
+# below the latest one, without moving its latest sink past it.
 proc clock_sink_arrival {pin corner} {
   set vertex [lindex [$pin vertices] 0]
   set times {}
@@ -40,7 +40,8 @@ proc balance_clock_leaves {window step} {
     set latest [expr {max($latest, $arrival)}]
   }
   set target [expr {$latest - $window}]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+  set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+  set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
   set inserted 0
   set nets 0
   dict for {net arrivals} $leaves {
@@ -69,6 +70,8 @@ proc balance_clock_leaves {window step} {
     set source $net
     for {set index 0} {$index < $count} {incr index} {
       set id [incr ::clock_balance_buffers]
+      # The last stage drives the whole leaf net, like the leaf buffer it follows.
+      set master [expr {$index == $count - 1 ? $leaf_master : $delay_master}]
       set buffer [odb::dbInst_create $block $master clock_balance_$id]
       set output [odb::dbNet_create $block clock_balance_net_$id]
       $output setSigType CLOCK
@@ -86,4 +89,83 @@ proc balance_clock_leaves {window step} {
   }
   puts [format "clock balance: latest sink %.3f ns, %d buffers on %d leaf nets" $latest $inserted $nets]
   return $inserted
+}
+
+# A tree buffer whose loads see a slew over the limit hands each half of its loads, split along the
+# net's longer side, to a clkbuf_16 of its own. Long wires to the SRAMs and the tree's wide upper
+# levels in this outline need it.
+proc split_slow_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set slew 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$slew <= $limit} {
+      continue
+    }
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $loads] == 1} {
+      # A single far load, such as an SRAM clock pin, gets a repeater halfway along the wire.
+      lassign [$inst getLocation] driver_x driver_y
+      lassign [lindex $loads 0] x y iterm
+      set id [incr ::clock_split_buffers]
+      set buffer [odb::dbInst_create $block $master clock_split_$id]
+      set branch [odb::dbNet_create $block clock_split_net_$id]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $iterm disconnect
+      $iterm connect $branch
+      $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr split
+      continue
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+      set id [incr ::clock_split_buffers]
+      set buffer [odb::dbInst_create $block $master clock_split_$id]
+      set branch [odb::dbNet_create $block clock_split_net_$id]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      set x 0
+      set y 0
+      foreach load $group {
+        incr x [lindex $load 0]
+        incr y [lindex $load 1]
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $branch
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+    incr split
+  }
+  puts "clock split: $split nets over $limit ns of slew"
+  return $split
 }

@@ -71,10 +71,20 @@ proc build_trunk {port} {
     $buffer setPlacementStatus PLACED
     set net $output
   }
+  # The tree's roots lie apart, so each gets a buffer of its own at the trunk's end, which then
+  # drives only short wires.
+  set index 0
   foreach iterm $loads {
-    $iterm connect $net
+    set buffer [odb::dbInst_create $block $master ${port}_trunk_end_[incr index]]
+    set output [odb::dbNet_create $block ${port}_trunk_end_net_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+    $buffer setLocation $x1 $y1
+    $buffer setPlacementStatus PLACED
   }
-  puts "$port: trunk of $count buffers to ([expr {$x1 / 1000}], [expr {$y1 / 1000}])"
+  puts "$port: trunk of $count buffers to ([expr {$x1 / 1000}], [expr {$y1 / 1000}]) and [llength $loads] end buffers"
 }
 
 build_trunk core_clk
@@ -116,14 +126,15 @@ proc net_driver {net} {
   error "[$net getName] has no driver"
 }
 
-# Each SRAM clock pin gets a buffer at the pin, fed from the net that feeds the leaf buffer of
-# the flop nearest to the pin, so the pin sits at the leaves' level of the tree.
+# Each SRAM clock pin gets a buffer beside the leaf buffer of the flop nearest to the pin, fed from
+# the same net, so the pin sits at the leaves' level of the tree. The buffer drives the wire to the
+# pin, which on the upper-level net broke the slew limit of every leaf buffer on it.
 set leaves [leaf_nets core_clk]
 puts "core_clk leaf nets: [llength $leaves]"
 if {[llength $leaves] == 0} {
   error "no leaf net of the core_clk tree"
 }
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 foreach iterm $sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -150,7 +161,8 @@ foreach iterm $sram_clock_pins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm X] connect $output
   $iterm connect $output
-  $buffer setLocation $x $y
+  lassign [$leaf_buffer getLocation] buffer_x buffer_y
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   puts [format "%s/%s: buffer on %s, nearest flop %s %.0f um from the pin" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$parent getName] [[$best getInst] getName] [expr {$best_distance / 1000.0}]]
@@ -170,6 +182,12 @@ report_clock_skew -digits 3 > $reports/cts_skew.rpt
 source flow/clock_balance.tcl
 detailed_placement
 estimate_parasitics -placement
+foreach round {1 2} {
+  if {[split_slow_clock_nets 0.4] > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
 foreach round {1 2} {
   balance_clock_leaves 0.5 0.25
   detailed_placement

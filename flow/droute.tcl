@@ -8,6 +8,6 @@ file mkdir $reports
 # DETAILED ROUTE
 read_guides $::env(PNR_DIR)/8_groute.guide
 set_routing_layers -signal met1-met4 -clock met3-met4
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route \
   -output_drc $reports/droute_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $::env(PNR_DIR)/9_droute.odb

@@ -69,7 +69,7 @@ dict for {name pins} $after {
 }
 puts "ECO: $changed nets to route again"
 global_route -end_incremental
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route \
   -output_drc $reports/eco_drc.rpt -verbose 1
 global_connect
 write_db $::env(PNR_DIR)/9_eco.odb

@@ -74,9 +74,10 @@ set queue_station_w [snap [expr {max($queue_w, 2 * $link_w + $macro_gap)}] $site
 set east_x [expr {$queue_station_x + $queue_station_w}]
 # The east end grows where the channel's height would take the outline under 3.5:1.
 set min_aspect 3.5
-set core_x1 [snap [expr {max($east_x + $east_end, $core_x0 + $min_aspect * ($core_y1 - $core_y0))}] $site_w]
-if {$core_x1 - $core_x0 < $min_aspect * ($core_y1 - $core_y0)} {
-  set core_x1 [expr {$core_x1 + $site_w}]
+set core_x1 [snap [expr {$east_x + $east_end}] $site_w]
+set least_length [expr {$min_aspect * ($core_y1 - $core_y0)}]
+if {$core_x1 - $core_x0 < $least_length + 0.5 * $site_w} {
+  set core_x1 [expr {$core_x0 + (floor($least_length / $site_w) + 2) * $site_w}]
 }
 
 set die_x1 [expr {$core_x1 + $core_x0}]

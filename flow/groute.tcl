@@ -11,8 +11,9 @@ set reports $::env(PNR_DIR)/reports
 file mkdir $reports
 
 # GLOBAL ROUTE
-# met5 carries only the supply straps. The channel's horizontal tracks on met1 and met3 bind, so
-# met3 keeps all of its tracks and met1 and met2 only the room that pin access needs.
+# met5 carries only the supply straps. The channel's horizontal tracks bind, so met3 keeps all of
+# them and met1 and met2 three quarters. Adjustments of 0.5 and 0.35 on met1 and met2 overflowed
+# on met3 in the middle of the channel.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.25
@@ -26,12 +27,15 @@ global_route -verbose -allow_congestion -congestion_iterations 30 \
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000
 repair_timing -hold -hold_margin 0.08 -allow_setup_violations
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
+
+# The incremental mode stopped on an edge usage of 65535 (GRT-0228) after the repair, and a whole
+# second pass takes under two minutes here.
+global_route -verbose -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $reports/groute_congestion_repair.rpt
 
 # ANTENNAS
 # The SRAM LEF copies carry gate areas, so the nets into the macros are counted too.
@@ -54,11 +58,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 # The database is kept for the congestion map, but detailed routing starts only without overflow.
-foreach report {groute_congestion.rpt groute_congestion_repair.rpt} {
-  set file [open $reports/$report]
-  set overflow [regexp -all {violation type} [read $file]]
-  close $file
+# The router's own congestion tables in this stage's log give the overflow of every pass.
+set file [open $::env(PNR_DIR)/logs/8_groute.log]
+set overflows [regexp -all -inline -line {^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ / +[0-9]+ / +([0-9]+)$} [read $file]]
+close $file
+if {[llength $overflows] == 0} {
+  error "no congestion table of the global router found in the log"
+}
+foreach {line overflow} $overflows {
   if {$overflow > 0} {
-    error "$overflow overflowed global-route edges in $report"
+    error "global route left $overflow overflowed edges"
   }
 }
+puts "global route: [expr {[llength $overflows] / 2}] passes without overflow"
