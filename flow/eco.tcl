@@ -46,9 +46,9 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 2000
-repair_timing -hold -hold_margin 0.02 -allow_setup_violations
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 2000
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -69,8 +69,15 @@ dict for {name pins} $after {
 }
 puts "ECO: $changed nets to route again"
 global_route -end_incremental
-detailed_route \
-  -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# ANTENNAS
+# Detailed routing changes the wires that global routing's antenna repair was judged on, so
+# the rule is checked again on the routed wires, and diodes are routed in a second pass.
+if {[repair_antennas -ratio_margin 10]} {
+  detailed_route -output_drc $reports/eco_antenna_drc.rpt -verbose 1
+}
+check_antennas
 global_connect
 write_db $::env(PNR_DIR)/9_eco.odb
 

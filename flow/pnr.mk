@@ -93,11 +93,11 @@ $(PNR_FINAL_GDS): $(PNR_FINAL_ODB)
 	  --lef-files $(PNR_PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PNR_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	  $(filter %.lef,$(PNR_MACRO_VIEWS))
 	klayout -zz -rd design_name=shaper -rd in_def=$(PNR_DIR)/final.def -rd in_files="$(PNR_GDS_FILES)" \
-	  -rd seal_file= -rd layer_map= -rd out_file=$@.new -rd tech_file=$(PNR_DIR)/klayout.lyt \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(PNR_DIR)/final.new.gds -rd tech_file=$(PNR_DIR)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
 	@if grep -q -i 'warning' $(PNR_DIR)/logs/gds.log; then grep -i warning $(PNR_DIR)/logs/gds.log | head; \
 	  echo "the stream gave warnings"; exit 1; fi
-	mv $@.new $@
+	mv $(PNR_DIR)/final.new.gds $@
 
 floorplan: $(PNR_FLOORPLAN_ODB)
 scan: $(PNR_SCAN_ODB)
