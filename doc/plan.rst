@@ -996,7 +996,7 @@ Sizes and margins
      - 2.330 mm2
      - core (4.946) less macros (2.398), halos and gap blockages (0.218)
    * - standard-cell area of the base at synthesis
-     - 0.266 mm2 (29,711 cells)
+     - 0.258 mm2 (29,702 cells)
      - RTL of commit a45f788, FIFO depth 48, typical library, before scan, layout buffering and
        clock tree
    * - standard-cell area of the base after global routing

@@ -26,7 +26,7 @@ that crosses an SRAM arc is an estimate.
 | 75 MHz at ss, 1.60 V, 100 C, 0.4 ns setup uncertainty, 5% OCV | extracted, sign-off: WNS -0.984 ns, 68 of 14,056 endpoints, TNS -32.0 ns, from the egress shadow's retire pointer to contract 1's address (not met); after global routing -0.349 ns | run 13 |
 | hold at the fast corner, 50 ps uncertainty | extracted, sign-off: -0.064 ns at ff and -0.079 ns at tt on 12 and 2 scan data inputs (not met) | run 13 |
 | one departure and one arrival per slot (15.0 per us each) | 15.0 and 15.0 per us | signoff bench, workload run |
-| about 33,000 cells (FIFO depth 16..48) | 29,711 cells at FIFO depth 48, 265,700 um2 of standard cells | synthesis of commit a45f788 |
+| about 33,000 cells (FIFO depth 16..48) | 29,702 standard cells at FIFO depth 48, 258,300 um2 | synthesis of commit a45f788 |
 | 46% utilization (final), about 43% (base), outline about 4:1 | 22.8% in a 4,161.16 x 1,188.64 um core (3.50:1): not met, see below | run 13, after global routing |
 | core clock skew within 0.7 ns, port registers within 0.5 ns of the mean | routed and extracted: 0.986 ns at ss (not met), 0.396 ns at ff; port registers within 0.433 ns of the mean; the tree stage's estimate was 0.685 ns | run 13, `make clock-check` |
 | static IR drop within 3% per rail, 3 mW per SRAM | 0.70% (12.6 mV) at 84.0 mW on the workload run, fed at the 38 met5 strap ends of each rail (estimate: the SRAMs' power is their Liberty's and the 3 mW each) | signoff ir, run 13 |
