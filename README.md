@@ -82,9 +82,10 @@ Open:
   listed in signoff/pending as locked_cells.
 - Every open item of the whole sign-off run stands in signoff/pending with its figure.
 
-Nothing here is signed off: no run has given SIGNOFF PASS. The whole sign-off run of run 13 ended in
-SIGNOFF FAIL, its failures being rows of the earlier pending list under which nothing failed any
-more. The pending list now holds exactly the misses above, each with its figure.
+Nothing here is signed off: no run has given SIGNOFF PASS. The whole sign-off run of run 13, repeated
+with the pending list brought to it and with --record (runs/signoff.csv), ends in SIGNOFF OPEN: 24
+checks pass, and rtl, antenna, slack, clocks and electrical are open, each a row of signoff/pending
+with its figure.
 
 ## Building and testing
 
