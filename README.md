@@ -17,7 +17,8 @@ is the global router's usage map of the same run.
 
 ## Targets and results
 
-Figures are from run 13 of the base revision (RTL of commit a45f788, layout stages of commit 879a4a7)
+Figures are from run 13 of the base revision (RTL of commit a45f788, layout stages of commit 879a4a7,
+unchanged through commit ad5abf3)
 and its whole sign-off run, unless a row says otherwise. Timing at ss_100C_1v60 rests partly on the SRAMs' typical-only views, so every slack
 that crosses an SRAM arc is an estimate.
 
