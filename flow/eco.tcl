@@ -1,7 +1,10 @@
-read_db $::env(PNR_DIR)/9_droute.odb
+# ECO ROUTE
+# Routes the nets that the repair round of flow/eco_repair.tcl changed, repairs antennas on the
+# routed wires, and reports timing on the extracted result.
+read_db $::env(PNR_DIR)/9_eco_repair.odb
 source flow/common.tcl
 source flow/extract.tcl
-source flow/clock_balance.tcl
+source flow/eco_report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -16,111 +19,43 @@ set reports $::env(PNR_DIR)/reports
 set parasitics $::env(PNR_DIR)/eco_parasitics
 file mkdir $reports
 
-proc report_timing_state {label} {
-  global reports
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  puts "timing $label"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
-    > $reports/eco_${label}_paths.rpt
-  foreach corner {slow typical fast} {
-    report_checks -path_delay min -corner $corner -group_path_count 5 -digits 3 >> $reports/eco_${label}_paths.rpt
-  }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_${label}_electrical.rpt
-  set file [open $reports/eco_${label}_electrical.rpt]
-  puts "electrical $label: [regexp -all {\(VIOLATED\)} [read $file]] pins over a limit"
-  close $file
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-}
-
-# The connections of every signal net, to find the nets that a repair touched.
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
+# The router rips up unchanged nets near the changes, and can then stop on a pin of an unchanged
+# cell for which it holds no access point (DRT-1231, seen on run 16 at the reset pin of
+# u_regs.g_counter[2].value[4]). The wires of every net on that cell are then taken out too, so that
+# the router computes the cell's pin access afresh, and the routing runs again, at most eight
+# times. Any other stop ends the stage.
+proc route_changed_nets {report} {
+  set block [ord::get_db_block]
+  set tries 0
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return $tries
     }
-    set key {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend key [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]
+    if {![regexp {Pin (\S+) does not have access point} $log -> pin] || [incr tries] > 8} {
+      error "detailed routing stopped: $message"
     }
-    dict set pins [$net getName] [lsort $key]
-  }
-  return $pins
-}
-
-# ROUTED TIMING
-extract_corners $::env(PNR_DIR)/9_droute.odb $parasitics/before
-report_timing_state before
-
-# REPAIR ROUND
-# Only new and resized cells move: every other cell is locked through the legalization. The wires of
-# each net whose pins changed or moved are taken out and routed again.
-set before [net_pins]
-set masters {}
-set locked {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-# CLOCK LEAVES
-# The early leaves of the routed tree are delayed toward the latest sinks on the extracted wires,
-# and leaf drivers whose sinks see more than 140 ps at the typical corner are upsized. The sizing
-# comes second, because the timer's pins of a swapped cell do not map back to the database until
-# the next placement. The tree stage's balancing buffers keep their names, so the new ones are
-# numbered on from the highest of them.
-set ::clock_balance_buffers 0
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_balance_([0-9]+)$} [$inst getName] -> number]} {
-    set ::clock_balance_buffers [expr {max($::clock_balance_buffers, $number)}]
-  }
-}
-balance_clock_leaves 0.6 0.25
-size_slow_clock_drivers typical 0.14
-
-# DATA
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 2000
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-
-# Run 16's first round unlocked every cell here, and the legalization moved enough of them to leave
-# 1,551 nets to route again and a flop's reset pin without an access point (DRT-1231).
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED"
-      && (![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName])} {
-    $inst setPlacementStatus PLACED
-  }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-set after [net_pins]
-set changed 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "detailed routing stopped on $pin, a cell that the database does not hold"
     }
-    incr changed
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets [$net getName]
+      }
+    }
+    puts "ECO: no access point on $pin (try $tries); routing again without the wires of [join $nets {, }]"
   }
 }
-puts "ECO: $changed nets to route again"
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+set tries [route_changed_nets $reports/eco_drc.rpt]
+puts "ECO: routed after $tries stops on pin access"
 
 # ANTENNAS
 # Detailed routing changes the wires that the diodes of the global-route stage were chosen for,
@@ -129,7 +64,7 @@ set rounds 0
 while {[check_antennas -report_file $reports/eco_antenna_$rounds.rpt] > 0 && $rounds < 4} {
   incr rounds
   repair_antennas -ratio_margin 10
-  detailed_route -output_drc $reports/eco_antenna_drc_$rounds.rpt -droute_end_iter 64 -verbose 1
+  route_changed_nets $reports/eco_antenna_drc_$rounds.rpt
 }
 set antenna_nets [check_antennas -report_file $reports/eco_antenna_final.rpt]
 puts "ECO: $rounds antenna rounds, $antenna_nets nets over the rule"

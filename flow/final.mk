@@ -11,7 +11,7 @@ FINAL_SYNTH_NETLIST := $(FINAL_DIR)/synth/results/sky130hd/shaper/final/1_2_yosy
 FINAL_ORFS_SYNTH := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FINAL_SYNTH_CONFIG) \
   WORK_HOME=$(CURDIR)/$(FINAL_DIR)/synth
 
-.PHONY: final-sources final-synth final-place
+.PHONY: final-sources final-synth final-place final-cts final-groute final-droute final-eco final-final final-gds
 
 final-sources:
 	rm -rf $(FINAL_SRC)
@@ -36,9 +36,13 @@ $(FINAL_SYNTH_NETLIST): $(STAMPS)/final_synth.sum
 final-synth: $(FINAL_SYNTH_NETLIST)
 
 # LAYOUT
-# The base's stages on the final netlist, in a folder of their own.
-final-place: final-synth
-	$(MAKE) --no-print-directory PNR_DIR=$(FINAL_DIR)/pnr PNR_NETLIST=$(FINAL_SYNTH_NETLIST) place
+# The base's stages on the final netlist, in a folder of their own: the same floorplan script gives
+# the base's outline, pins, macros and grid, which sign-off's [frozen] table compares with the
+# base's database.
+FINAL_PNR := $(MAKE) --no-print-directory PNR_DIR=$(FINAL_DIR)/pnr PNR_NETLIST=$(FINAL_SYNTH_NETLIST) PNR_REVISION=final
+
+final-place final-cts final-groute final-droute final-eco final-final final-gds: final-%: final-synth
+	$(FINAL_PNR) $*
 
 clean::
 	rm -rf $(FINAL_SRC) $(FINAL_DIR)/synth $(FINAL_DIR)/pnr $(STAMPS)/final_synth.sum

@@ -23,6 +23,7 @@ PNR_PLACED_ODB = $(PNR_DIR)/6_place.odb
 PNR_CTS_ODB = $(PNR_DIR)/7_cts.odb
 PNR_GROUTE_ODB = $(PNR_DIR)/8_groute.odb
 PNR_DROUTE_ODB = $(PNR_DIR)/9_droute.odb
+PNR_ECO_REPAIR_ODB = $(PNR_DIR)/9_eco_repair.odb
 PNR_ECO_ODB = $(PNR_DIR)/9_eco.odb
 PNR_FINAL_ODB = $(PNR_DIR)/final.odb
 PNR_FINAL_GDS = $(PNR_DIR)/final.gds
@@ -52,7 +53,7 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: pnr-force floorplan scan pdn place cts groute droute eco final gds floorplan-check floorplan-check-bad \
+.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco final gds floorplan-check floorplan-check-bad \
   clock-check clock-check-bad
 
 $(PNR_FLOORPLAN_ODB): flow/floorplan.tcl flow/common.tcl $(PNR_NETLIST) $(PNR_MACRO_VIEWS) pnr-force
@@ -76,9 +77,14 @@ $(PNR_GROUTE_ODB): flow/groute.tcl flow/common.tcl $(PNR_CTS_ODB) $(PNR_SDC) pnr
 $(PNR_DROUTE_ODB): flow/droute.tcl flow/common.tcl $(PNR_GROUTE_ODB) pnr-force
 	$(call pnr_stage,9_droute,flow/droute.tcl)
 
-# The repair round on the extracted routed wires, with its own routing and antenna repair.
-$(PNR_ECO_ODB): flow/eco.tcl flow/extract.tcl flow/extract_spef.tcl flow/clock_balance.tcl flow/common.tcl $(PNR_DROUTE_ODB) \
-  $(PNR_GROUTE_ODB) $(PNR_SDC) pnr-force
+# The repair round on the extracted routed wires, then the routing of what it changed, with its
+# own antenna repair.
+$(PNR_ECO_REPAIR_ODB): flow/eco_repair.tcl flow/eco_report.tcl flow/extract.tcl flow/extract_spef.tcl \
+  flow/clock_balance.tcl flow/common.tcl $(PNR_DROUTE_ODB) $(PNR_SDC) pnr-force
+	$(call pnr_stage,9_eco_repair,flow/eco_repair.tcl)
+
+$(PNR_ECO_ODB): flow/eco.tcl flow/eco_report.tcl flow/extract.tcl flow/extract_spef.tcl flow/common.tcl \
+  $(PNR_ECO_REPAIR_ODB) $(PNR_GROUTE_ODB) $(PNR_SDC) pnr-force
 	$(call pnr_stage,9_eco,flow/eco.tcl)
 
 $(PNR_FINAL_ODB): flow/final.tcl flow/common.tcl $(PNR_ECO_ODB) pnr-force
@@ -110,6 +116,7 @@ place: $(PNR_PLACED_ODB)
 cts: $(PNR_CTS_ODB)
 groute: $(PNR_GROUTE_ODB)
 droute: $(PNR_DROUTE_ODB)
+eco-repair: $(PNR_ECO_REPAIR_ODB)
 eco: $(PNR_ECO_ODB)
 final: $(PNR_FINAL_ODB)
 gds: $(PNR_FINAL_GDS)
