@@ -73,6 +73,7 @@ synth: $(SYNTH_NETLIST)
 -include flow/checks.mk
 -include flow/power.mk
 -include flow/final.mk
+-include flow/views.mk
 
 # MODEL
 model-check:

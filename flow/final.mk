@@ -11,7 +11,7 @@ FINAL_SYNTH_NETLIST := $(FINAL_DIR)/synth/results/sky130hd/shaper/final/1_2_yosy
 FINAL_ORFS_SYNTH := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FINAL_SYNTH_CONFIG) \
   WORK_HOME=$(CURDIR)/$(FINAL_DIR)/synth
 
-.PHONY: final-sources final-synth final-place final-cts final-groute final-droute final-eco final-final final-gds
+.PHONY: final-sources final-synth final-place final-cts final-groute final-droute final-eco final-final final-gds final-views
 
 final-sources:
 	rm -rf $(FINAL_SRC)
@@ -41,7 +41,7 @@ final-synth: $(FINAL_SYNTH_NETLIST)
 # base's database.
 FINAL_PNR := $(MAKE) --no-print-directory PNR_DIR=$(FINAL_DIR)/pnr PNR_NETLIST=$(FINAL_SYNTH_NETLIST) PNR_REVISION=final
 
-final-place final-cts final-groute final-droute final-eco final-final final-gds: final-%: final-synth
+final-place final-cts final-groute final-droute final-eco final-final final-gds final-views: final-%: final-synth
 	$(FINAL_PNR) $*
 
 clean::
