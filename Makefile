@@ -86,23 +86,36 @@ ci-signoff:
 early: place
 	signoff run signoff/shaper.toml --early $(PNR_PLACED_ODB) --out build/signoff_early -j $(THREADS)
 
-# The whole sign-off of the base: the layout to GDS, the project's own checks on the final netlist
-# and database, then every check of the sign-off command, whose figures it records in
+# The whole sign-off of both revisions: each layout to GDS, the project's own checks on each final
+# netlist and database, then every check of the sign-off command, whose figures it records in
 # runs/signoff.csv. Every step runs even after a failure.
 OWN_CHECKS := scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad clock-check clock-check-bad \
-  floorplan-check floorplan-check-bad power-sources-check power-sources-check-bad
+  floorplan-check floorplan-check-bad power-sources-check power-sources-check-bad views views-check-bad
+OWN_CHECK_SETTINGS_base := DFT_PLACED_ODB=build/pnr/final.odb
+OWN_CHECK_SETTINGS_final := PNR_DIR=build/final/pnr PNR_NETLIST=$(FINAL_SYNTH_NETLIST) PNR_REVISION=final \
+  SYNTH_NETLIST=$(FINAL_SYNTH_NETLIST) DFT_DIR=build/final/dft DFT_PLACED_ODB=build/final/pnr/final.odb \
+  POWER_CONFIG=signoff/shaper_final.toml
 
 signoff:
 	@$(MAKE) --no-print-directory synth
 	@$(MAKE) --no-print-directory gds
-	@passed=0; failed=0; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check DFT_PLACED_ODB=$(PNR_FINAL_ODB); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "OWN CHECK FAILED: $$check"; fi; \
-	done; \
-	echo "own checks: $$passed passed, $$failed failed" | tee build/own-checks.txt
-	signoff run signoff/shaper.toml --out build/signoff/shaper -j $(SIGNOFF_JOBS) --record
-	@cat build/own-checks.txt
+	@$(MAKE) --no-print-directory final-gds
+	@for revision in base final; do \
+	  passed=0; failed=0; \
+	  for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check $(OWN_CHECK_SETTINGS_base) \
+	        $$([ $$revision = final ] && echo '$(OWN_CHECK_SETTINGS_final)'); then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "OWN CHECK FAILED: $$revision $$check"; fi; \
+	  done; \
+	  echo "own checks, $$revision: $$passed passed, $$failed failed"; \
+	done | tee build/own-checks.txt
+	-signoff run signoff/shaper.toml --out build/signoff/shaper -j $(SIGNOFF_JOBS) --record
+	-signoff run signoff/shaper_final.toml --out build/signoff/shaper_final -j $(SIGNOFF_JOBS) --record
+	@grep '^own checks' build/own-checks.txt
+	@for run in shaper shaper_final; do \
+	  python3 -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
+	    $$run build/signoff/$$run/report.json || echo "$$run: no sign-off report"; \
+	done
 	@! grep -q ' [1-9][0-9]* failed' build/own-checks.txt
 
 # CI

@@ -11,13 +11,26 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set_thread_count $::env(PNR_ROUTE_THREADS)
-read_guides $::env(PNR_DIR)/8_groute.guide
-set_routing_layers -signal met1-met4 -clock met3-met4
 
 set block [ord::get_db_block]
 set reports $::env(PNR_DIR)/reports
 set parasitics $::env(PNR_DIR)/eco_parasitics
 file mkdir $reports
+
+# GLOBAL ROUTE
+# The new cells' nets have no guides in the global-route stage's file, and with only those guides
+# run 16's ECO routing stalled near 4,700 violations. All nets are routed globally again with the
+# global-route stage's settings, and the detailed router keeps the wires of unchanged nets.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.05
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -verbose -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $reports/eco_congestion.rpt
+write_guides $::env(PNR_DIR)/9_eco.guide
+read_guides $::env(PNR_DIR)/9_eco.guide
 
 # The router rips up unchanged nets near the changes, and can then stop on a pin of an unchanged
 # cell for which it holds no access point (DRT-1231, seen on run 16 at the reset pin of
