@@ -1,5 +1,5 @@
 # ECO ROUTE
-# Routes the nets that the repair round of flow/eco_repair.tcl changed, repairs antennas on the
+# Routes the placement that the repair round of flow/eco_repair.tcl left, repairs antennas on the
 # routed wires, and reports timing on the extracted result.
 read_db $::env(PNR_DIR)/9_eco_repair.odb
 source flow/common.tcl
@@ -18,9 +18,15 @@ set parasitics $::env(PNR_DIR)/eco_parasitics
 file mkdir $reports
 
 # GLOBAL ROUTE
-# The new cells' nets have no guides in the global-route stage's file, and with only those guides
-# run 16's ECO routing stalled near 4,700 violations. All nets are routed globally again with the
-# global-route stage's settings, and the detailed router keeps the wires of unchanged nets.
+# Routing only the changed nets stalled twice on run 16, near 4,700 violations after 14 passes,
+# with and without fresh guides for them. Every signal wire is therefore taken out, and the nets
+# are routed globally and in detail again with the global-route stage's settings and its antenna
+# repair, as the first routing converged.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.25
@@ -29,6 +35,8 @@ set_global_routing_layer_adjustment met4 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -verbose -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $reports/eco_congestion.rpt
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
 write_guides $::env(PNR_DIR)/9_eco.guide
 read_guides $::env(PNR_DIR)/9_eco.guide
 
@@ -42,7 +50,7 @@ proc route_changed_nets {report} {
   set tries 0
   while {1} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -drc_report_iter_step 4 -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       return $tries

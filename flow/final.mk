@@ -38,8 +38,12 @@ final-synth: $(FINAL_SYNTH_NETLIST)
 # LAYOUT
 # The base's stages on the final netlist, in a folder of their own: the same floorplan script gives
 # the base's outline, pins, macros and grid, which sign-off's [frozen] table compares with the
-# base's database.
-FINAL_PNR := $(MAKE) --no-print-directory PNR_DIR=$(FINAL_DIR)/pnr PNR_NETLIST=$(FINAL_SYNTH_NETLIST) PNR_REVISION=final
+# base's database. At the base's placement density of 0.60 the final netlist left 181 overflows in
+# the middle of the channel (x 1,539 to 1,573 um) and global routing stopped with GRT-0232 in its
+# antenna repair, so the final revision spreads its cells to 0.45.
+FINAL_PLACE_DENSITY := 0.45
+FINAL_PNR := $(MAKE) --no-print-directory PNR_DIR=$(FINAL_DIR)/pnr PNR_NETLIST=$(FINAL_SYNTH_NETLIST) PNR_REVISION=final \
+  PNR_PLACE_DENSITY=$(FINAL_PLACE_DENSITY)
 
 final-place final-cts final-groute final-droute final-eco final-final final-gds final-views: final-%: final-synth
 	$(FINAL_PNR) $*
