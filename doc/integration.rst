@@ -2,119 +2,287 @@
 Savaii-SHP shaper integration notes
 ===================================
 
-The shaper is one hardened block placed in the channel between the buffer manager (north) and the
-uplink egress (south). Its outline, fixed at RTL freeze, is a rectangle with the long edges north and
-south: a die of 4,181.40 x 1,204.96 um (core 4,161.16 x 1,188.64 um, 3.50:1, see the plan, Sizes
-and margins). The block takes signals on met1 to met4 and power through met5 straps that continue
-the chip's own grid.
-These notes give what the chip top needs: pins, straps, the IR budget, resets, scan and the views
-handed off. Port behaviour is in the interface notes.
+The shaper is one flat hardened block, ``shaper``, in sky130hd with nine SRAM macros. It sits in the
+channel between the buffer manager (north) and the uplink egress (south). It takes signals on met1
+to met4 and power through met5 straps that continue the chip's own straps. The base and the final
+revision share the outline, the pins and the met5 straps, so the chip top places the block once for
+both. What is seen at the ports is specified in the interface notes (Savaii-SHP shaper interface).
+
+Figures marked "run 16 before its ECO" come from the routed base of run 16 as it stood before its
+ECO stage (Runs, record 14). The release run's figures will replace them.
+
+
+Size and orientation
+====================
+
+The outline was fixed at RTL freeze (the specification, Sizes and margins). The block is placed
+unrotated (R0), with its long edges north and south. Every coordinate in these notes is in um from
+the die's south-west corner in that orientation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - value
+   * - die
+     - 4,181.40 x 1,204.96 um (5.038 mm2)
+   * - core
+     - 4,161.16 x 1,188.64 um (3.50:1), from (10.12, 8.16) to (4,171.28, 1,196.80)
+   * - orientation
+     - R0, north edge to the buffer manager, south edge to the uplink egress, no pins on the east
+       edge
+
+The macros stand in two rows along the length. The logic sits in the channel between the rows,
+328.7 um high in the scheduler station and 321.8 um in the queue station. The east end, from
+x = 3,409.32 um, holds the FIFOs and the free-list manager next to the north and south pins.
+The positions below were read from the database of run 16. The floorplan script places the macros
+in the same positions in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 12 16 16
+
+   * - row
+     - macros
+     - orientation
+     - x (um)
+     - y (um)
+   * - north
+     - ``u_contract0``, ``u_contract1``, ``u_contract2``, ``u_queue``
+     - R0
+     - 210.22 to 3,265.54
+     - 777.96 to 1,194.50
+   * - south, scheduler station
+     - ``u_state_a``, ``u_state_b``, ``u_wheel``
+     - MX
+     - 210.22 to 2,379.12
+     - 32.76 to 449.30
+   * - south, queue station
+     - ``u_link_lo``, ``u_link_hi``
+     - MX
+     - 2,438.92 to 3,409.32
+     - 9.74 to 456.20
 
 
 Pins
 ====
 
-Every signal pin is on the north, south or west edge, on met2 (north and south) or met3 (west),
-spread evenly over its span. The east edge has none.
+Every signal pin lies on the die edge and is spread evenly over its span on the layer's tracks. The
+north and south pins are met2 shapes of 0.14 x 2.00 um, the west pins met3 shapes of 2.00 x 0.30 um.
+Their centres lie 1.00 um inside the edge (y = 1,203.96 um on the north edge, y = 1.00 um on the
+south edge and x = 1.00 um on the west edge). The east edge has no pins.
+
+North and south pins run from west to east and west pins from south to north. Within the buffer
+manager, uplink egress and register port groups the ports follow in name order, with the bits of
+a bus from 0 up. The clock and reset pins run ``mgmt_rst_n``, ``mgmt_clk``, ``core_clk``,
+``core_rst_n`` from south to north, and ``core_clk`` enters at the height of the channel, where its
+trunk runs east.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 46 10 32
+   :widths: 20 14 8 22 18 18
 
-   * - edge
-     - ports, in order
-     - count
-     - span
-   * - north
-     - from west to east: ``arrival_data[0]`` to ``arrival_data[19]``, ``arrival_ready``,
-       ``arrival_valid``, ``free_handle[0]`` to ``free_handle[9]``, ``free_ready``,
-       ``free_valid``, ``release_handle[0]`` to ``release_handle[9]``, ``release_ready``,
-       ``release_valid``
+   * - interface
+     - edge, layer
+     - pins
+     - span (um)
+     - first pin
+     - last pin
+   * - buffer manager
+     - north, met2
      - 46
-     - over the east end, from 10 um east of the last macro to 10 um short of the core's east edge
-   * - south
-     - from west to east: ``depart_data[0]`` to ``depart_data[22]``, ``depart_ready``,
-       ``depart_valid``
+     - x 3,427.69 to 4,153.11
+     - ``arrival_data[0]``
+     - ``release_valid``
+   * - uplink egress
+     - south, met2
      - 25
-     - under the east end, as the north pins
-   * - west, south part
-     - from south to north: ``reg_ack``, ``reg_addr[0]`` to ``reg_addr[11]``, ``reg_irq``,
-       ``reg_rdata[0]`` to ``reg_rdata[31]``, ``reg_req``, ``reg_wdata[0]`` to
-       ``reg_wdata[31]``, ``reg_write``
+     - x 3,434.13 to 4,146.67
+     - ``depart_data[0]``
+     - ``depart_valid``
+   * - register port
+     - west, met3
      - 80
-     - from 10 um above the core's south edge to the top of the south macro row
-   * - west, middle
-     - from south to north: ``mgmt_rst_n``, ``mgmt_clk``, ``core_clk``, ``core_rst_n``,
-       ``scan_mode``, ``scan_en``
-     - 6
-     - the height of the channel, so that the ``core_clk`` trunk enters straight
-   * - west, north part
-     - from south to north: ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
-     - 16
-     - from the bottom of the north macro row to 10 um below the core's north edge
-   * - east
-     - none
-     - 0
-     -
+     - y 20.74 to 453.22
+     - ``reg_ack``
+     - ``reg_write``
+   * - clocks and resets
+     - west, met3
+     - 4
+     - y 483.14 to 643.62
+     - ``mgmt_rst_n``
+     - ``core_rst_n``
+   * - scan
+     - west, met3
+     - 18
+     - y 697.34 to 1,174.02
+     - ``scan_mode``
+     - ``scan_out[7]``
 
-The pin coordinates are in the block abstract (LEF) handed off with each revision. Both revisions
-have the same pins in the same places.
+The scan group runs ``scan_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]`` and
+``scan_out[0]`` to ``scan_out[7]``. The pin file of the hand-off views gives each pin's edge,
+layer and centre. The floorplan script places the pins, and the final revision's sign-off holds its
+outline, pins, pin order and met5 straps to those of the base.
 
 
 Power straps
 ============
 
-The block's power pins are horizontal met5 straps of ``VDD`` and ``VSS`` (``vccd1`` and ``vssd1``
-of the SRAMs, ``VPWR`` and ``VGND`` of the cells) at the chip's strap pitch and positions. They
-cross the whole block from west to east, join the rings of each SRAM through via4 and the block's
-met4 stripes, and end on the west and east die edges, where the chip's straps continue them. The
-SRAM ``vccd1`` rings can be reached only from met5, so the block does not work without these
-straps connected on at least one edge.
+The block's supply pins are horizontal met5 straps of ``VDD`` and ``VSS`` (``vccd1`` and ``vssd1``
+of the SRAMs, ``VPWR`` and ``VGND`` of the cells). Each strap runs the whole width of the die, from
+x = 0 to 4,181.40 um, and the abstract gives it a pin shape 1.6 um long at each end. The pitch and
+positions are those of the chip's own straps, and the chip top places the block so that these
+centres fall on them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 14 58
+   :widths: 12 10 12 12 54
 
    * - net
+     - straps
      - width
      - pitch
-     - centres (y from the die's south edge)
+     - centres (y)
    * - ``VSS``
+     - 20
      - 3.0 um
      - 60 um
-     - 14 um, then every 60 um: 14, 74, 134, ..., 1,154 um (20 straps)
+     - 14.00, 74.00, ... 1,154.00 um
    * - ``VDD``
+     - 20
      - 3.0 um
      - 60 um
-     - 20 um, then every 60 um: 20, 80, 140, ..., 1,160 um (20 straps)
+     - 20.00, 80.00, ... 1,160.00 um
 
-A pair of straps fits in the rows under the dual-port SRAMs, and each SRAM is crossed by at least
-six pairs, with 14 (32x512) or 16 (8x1024) via4 stacks per net onto its rings. The chip top must
-place the block so that these centres lie on its own straps. Inside the block, met4 stripes of
-1.6 um at a pitch of 54.28 um join the met1 rails to the straps.
+The abstract obstructs every layer from met1 to met5 over the whole block, so no wire of the chip
+may cross it. The chip's straps must therefore stop at the west and east edges at these centres and
+meet the block's straps there. Both edges must be connected, because the IR figure below was
+measured with both ends fed. The SRAMs' inner ``vccd1`` rings can be reached only from met5, so the
+block has no supply without these straps.
+
+Inside the block, met4 stripes of 1.6 um at a pitch of 54.28 um join the met1 rails to the straps,
+and via4 joins the straps to the SRAM rings. Each 32x512 macro is crossed by seven pairs of straps
+and each 8x1024 macro by eight.
 
 
 IR drop budget
 ==============
 
-- The block holds its 3% per rail whole, measured from the ends of its met5 straps on the block
-  edge, with each SRAM taken at 3 mW on top of its Liberty power.
-- The drop from the chip's supply pads to the block edge is the chip's budget and is not part of
-  the block's 3%. The two drops add, so the chip must plan its own share on top.
-- The block's figure is measured by the signoff IR run with sources at the strap ends and is
-  recorded with the run.
+The block's share is the specification's 3% per rail, measured from the strap ends on its west and
+east edges. The chip's drop from its pads to the block edge is the chip's own budget. The two drops
+add, so the chip plans its own share on top of the block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 48 22
+
+   * - item
+     - figure
+     - source
+   * - block's share
+     - 3% per rail (54 mV at 1.80 V)
+     - the specification
+   * - SRAM power
+     - Liberty power plus 3 mW for each SRAM (27 mW for the nine)
+     - the specification
+   * - feed points
+     - the 20 strap ends of each rail at x = 1.00 um and at x = 4,180.40 um
+     - sign-off configuration
+   * - worst static drop
+     - 0.654% (11.8 mV) at 78.7 mW on the workload run
+     - run 16 before its ECO
+
+The drop is an estimate, because the SRAMs' power is their typical Liberty power plus the 3 mW each.
+
+
+Clocks
+======
+
+``core_clk`` (75 MHz) reaches the core flops, the clock gates and the SRAM clock pins. A trunk of
+clkbuf_16 cells, one every 300 um, carries it from the west pin along the channel to the roots of
+the tree. ``mgmt_clk`` (25 MHz) reaches only the register port's flops in the west end. The two
+clocks are asynchronous.
+
+The Liberty views give the insertion delay from each clock pin to the block's registers, at the
+earliest and the latest register, for the rising edge. The falling edge differs by up to 0.12 ns.
+The figures are from the views of run 16 before its ECO.
+
+.. list-table:: Insertion delay in the Liberty views (ns)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - corner
+     - ``core_clk`` min
+     - ``core_clk`` max
+     - ``mgmt_clk`` min
+     - ``mgmt_clk`` max
+   * - ss_100C_1v60
+     - 5.682
+     - 6.525
+     - 2.794
+     - 2.931
+   * - tt_025C_1v80
+     - 3.223
+     - 3.680
+     - 1.586
+     - 1.642
+   * - ff_n40C_1v95
+     - 2.132
+     - 2.419
+     - 1.058
+     - 1.094
+
+The project's clock check measures ``core_clk`` over its registers and SRAM clock pins, and the
+offset of the port registers (those on the buffer manager and uplink egress paths) from the mean
+arrival. It times from a sky130_fd_sc_hd__buf_4 at the port, as the SDC sets, so its arrivals lie
+0.21 ns (ss), 0.11 ns (tt) and 0.07 ns (ff) later than the Liberty's, which count from the pin.
+
+.. list-table:: ``core_clk`` arrivals in the clock check, run 16 before its ECO (ns)
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - corner
+     - earliest
+     - latest
+     - skew
+     - mean arrival
+     - worst port register
+   * - ss_100C_1v60
+     - 5.892
+     - 6.734
+     - 0.842
+     - 6.346
+     - -0.451
+   * - tt_025C_1v80
+     - 3.336
+     - 3.792
+     - 0.456
+     - 3.579
+     - -0.240
+   * - ff_n40C_1v95
+     - 2.205
+     - 2.491
+     - 0.286
+     - 2.357
+     - -0.150
+
+The skew at ss is over the specification's 0.7 ns (see `Open items`_). The port registers lie
+within the specification's 0.5 ns of the mean at every corner. The top balances its own tree to the
+block's insertion delay at its clock pins.
 
 
 Resets
 ======
 
-- ``core_rst_n`` and ``mgmt_rst_n`` are asynchronous, active low, and each is released through a
-  synchronizer inside the block. Either may be asserted alone.
-- A core reset drops all queued cells and returns all 1,024 handles to the free pool (the fill
-  counter restarts at 0). The buffer manager and the uplink egress must therefore be reset together
-  with ``core_rst_n``, so that no handle is held on both sides. Contracts survive a core reset.
-- After a core reset the block clears its tables for 512 cycles. Its ports stay not ready, and the
-  first ``free_valid`` marks the end. Software then sets CONTROL.enable.
+- ``core_rst_n`` and ``mgmt_rst_n`` are asynchronous and active low. Each is released through a
+  two-flop synchronizer in its own domain, which ``scan_mode`` bypasses. Either may be asserted
+  alone.
+- A core reset drops every queued cell and returns all 1,024 handles (the fill counter restarts at
+  0). The buffer manager and the uplink egress must be reset with ``core_rst_n``, so that no handle
+  is held on both sides. Contracts survive a core reset.
+- After a core reset the block clears its tables for 512 cycles with its ports not ready. The first
+  ``free_valid`` marks the end, and software then sets CONTROL.enable.
 - A management reset alone leaves the traffic running and aborts only the register access in
   flight.
 
@@ -122,53 +290,174 @@ Resets
 Scan
 ====
 
+Every flop is a scan flop. The chains are stitched by location after global placement. The
+``core_clk`` flops are cut into seven bands by height, chain 0 the southernmost, and each chain runs
+east along the upper half of its band and back west along the lower half, so both of its ends lie
+near the west pins. No chain mixes the two clocks. The flop counts are from the scan flush of run
+16 before its ECO.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 12 16 24 48
 
    * - chain
      - clock
-     - contents
+     - flops
+     - ports
    * - 0 to 6
      - ``core_clk``
-     - core flops in equal lengths, one band of the block's height each, running east and back
-       west so that both ends are at the west pins
+     - 952 to 953 each
+     - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
    * - 7
      - ``mgmt_clk``
-     - register port handshake and crossing flops on ``mgmt_clk``
+     - 78
+     - ``scan_in[7]``, ``scan_out[7]``
 
-- ``scan_mode`` = 1 bypasses the reset synchronizers and holds the SRAM chip selects inactive, so
-  the macros are not tested through the chains.
-- ``scan_en`` = 1 shifts and also enables the clock gates.
-- In the ``shift`` mode both clocks run at 40 ns and each port has 50% of the period as its
-  budget.
-- The chain lengths are given by the flow with each revision.
+- ``scan_mode`` = 1 bypasses the reset synchronizers and holds the SRAM chip selects inactive. The
+  SRAMs are not tested through the chains.
+- ``scan_en`` = 1 shifts the chains and enables the clock gates.
+- Each ``scan_out`` leaves through an and2 with ``scan_mode``, so it is low in functional use.
+- In the shift mode both clocks run at 40 ns.
 
 
-Timing views
+Port budgets
 ============
+
+The block is constrained to the specification's budgets in the function mode. The minimum delays are
+0 ns. Inputs are driven by sky130_fd_sc_hd__buf_4 and outputs load 20 fF. In the shift mode every
+port has 20 ns, half the 40 ns period, each way. The top must keep its own delays to the block
+within these budgets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 20 30 14 18 18
 
-   * - view
+   * - interface
+     - ports
+     - clock
+     - input delay
+     - output delay
+   * - buffer manager
+     - ``arrival_*``, ``free_*``, ``release_*``
+     - ``core_clk``
+     - 6.0 ns
+     - 6.0 ns
+   * - uplink egress
+     - ``depart_*``
+     - ``core_clk``
+     - 5.3 ns
+     - 6.7 ns
+   * - register port
+     - ``reg_*``
+     - ``mgmt_clk``
+     - 20.0 ns
+     - 20.0 ns
+   * - scan, chains 0 to 6
+     - ``scan_in[0..6]``, ``scan_out[0..6]``
+     - ``core_clk``
+     - 6.667 ns
+     - 6.667 ns
+   * - scan, chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``mgmt_clk``
+     - 20.0 ns
+     - 20.0 ns
+
+``scan_en`` and ``scan_mode`` are held at 0 in the function mode. The reset ports are bounded to
+one ``core_clk`` period (13.333 ns, and 40 ns in the shift mode) from the port, without clock
+latency and without a removal check, because each is released through its synchronizer.
+
+Both SDC files source /opt/signoff/sdc.tcl, a file of Tcl procedures installed with the sign-off
+tool and not part of the views. Its ``at_mean_arrival`` gives each port delay a reference pin,
+which is the register clock pin nearest the mean clock arrival over the block's registers at every
+corner. The delays are therefore set relative to the layout's mean clock arrival (see `Clocks`_),
+and the port registers lie within 0.451 ns of it (run 16 before its ECO). The Liberty models need
+neither that file nor the SDC, because their arcs include the block's clock tree. For flat timing
+with the netlist and SPEF, the top must source that file, or set each reference from the mean
+arrivals in `Clocks`_.
+
+
+Hand-off views
+==============
+
+``make views`` writes the base's views into build/pnr/views, and ``make final-views`` writes the
+final revision's into build/final/pnr/views. Both take the revision's routed database and GDS and
+end with a check of the whole set. The corners are ss_100C_1v60 (ss), tt_025C_1v80 (tt) and
+ff_n40C_1v95 (ff). The figures in these notes were read from the views of run 16 before its ECO.
+The final revision's views have not been written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
      - contents
-   * - Liberty
-     - one file per corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) and mode (func, shift),
-       written from the routed block with its extracted parasitics. Arcs through the SRAMs rest on
-       their typical Liberty and are estimates at ss and ff.
-   * - SDC
-     - the block's constraints per mode, for the top's checks of the boundary
-   * - netlist
-     - the final Verilog netlist, with scan stitched
-   * - SPEF
-     - per corner, for flat timing at the top
-   * - LEF
-     - the abstract with pins, met5 straps and obstructions
-   * - GDS
+   * - shaper.gds
      - the routed layout
+   * - shaper.lef
+     - the abstract: outline, signal pins, the ``VDD`` and ``VSS`` straps as supply pins, and
+       obstructions of every layer from met1 to met5 over the whole block
+   * - shaper_ss.lib, shaper_tt.lib, shaper_ff.lib
+     - timing models of the function mode, one corner per session, written without a driving cell
+       or load at the boundary, with ``VDD`` and ``VSS`` as supply pins
+   * - shaper.v
+     - the netlist with the scan chains stitched
+   * - shaper_pg.v
+     - the same netlist with supply connections
+   * - shaper_ss.spef, shaper_tt.spef, shaper_ff.spef
+     - parasitics extracted with the kit's max, nominal and min rules, for flat timing
+   * - shaper_func.sdc, shaper_shift.sdc
+     - the block's constraints of the function and shift modes
+   * - shaper_pins.csv
+     - name, direction, edge, layer and centre of every signal pin
 
-The port budgets the block was closed to are those of the interface notes: buffer manager 6.0 ns in
-and out, uplink egress 5.3 ns in and 6.7 ns out, register port 20 ns in and out, at the mean clock
-arrival of the port flops. The top must keep its own delays to the block within these.
+- There is no model of the shift mode. The top times scan shift flat, with the netlist, the SPEF
+  and shaper_shift.sdc.
+- The arcs through the SRAMs rest on their typical-only views, so the models' SRAM paths are
+  estimates.
+- The abstract carries no antenna gate or diffusion areas on its pins, so the top must add them for
+  its own antenna check.
+
+
+Open items
+==========
+
+The sign-off of the base lists these misses with their figures (signoff/pending). The last row
+concerns the views alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 58 22
+
+   * - item
+     - figure
+     - run
+   * - setup and hold
+     - setup -0.697 ns at ss (147 of 14,141 endpoints, TNS -45.3 ns), hold -0.058 ns at ff and
+       -0.052 ns at tt on scan data inputs. The ECO's repair reached +0.008 and +0.051 ns before its
+       detailed routing stopped (DRT-1231).
+     - run 16 before its ECO
+   * - slew and load
+     - 230 pins over the 1.5 ns slew limit at ss (worst 1.83 ns), 34 over their load limit (worst
+       235 fF against 199 fF)
+     - run 16 before its ECO
+   * - antennas
+     - 123 nets over the antenna rule (worst ratio 1,417 on met3, limit 400)
+     - run 16 before its ECO
+   * - clock skew
+     - 0.842 ns at ss against 0.7 ns (0.456 ns at tt, 0.286 ns at ff), port registers within
+       0.451 ns
+     - run 16 before its ECO
+   * - die area
+     - 5,038,420 um2 against at most 3,900,000 um2 (design review, finding R17)
+     - run 16
+   * - utilization
+     - 15.7% at placement (364,895 um2 of cells over 2,330,177 um2) against about 43%
+     - run 16 after placement
+   * - E path
+     - 88% of the period into the scheduler's stage 3 (1.195 ns of slack) and 80% from it, against
+       80%
+     - run 16 after placement
+   * - antenna areas in the abstract
+     - none on the signal pins of shaper.lef
+     - views of run 16 before its ECO

@@ -756,8 +756,8 @@ Scan and test
 Timing budgets
 ==============
 
-Budgets are the specification's. They count from the mean clock arrival at the port flops, which
-lie within 0.5 ns of it. Minimum delays are 0 ns. Inputs are driven by sky130_fd_sc_hd__buf_4 and
+Budgets are the specification's. They count from the mean clock arrival over the clock's
+registers, and the port flops lie within 0.5 ns of it. Minimum delays are 0 ns. Inputs are driven by sky130_fd_sc_hd__buf_4 and
 outputs load 20 fF.
 
 .. list-table::
