@@ -835,3 +835,45 @@ runs/signoff.csv are still run 13's, since this run was not the flow's own.
 The clock check's skew fell with the drivers that the tree stage upsized and balanced at tt, and the
 flow's report of the routed wires before the ECO (-0.697 ns of setup, -0.058 ns of hold) equals
 sign-off's to the picosecond. What is left is the ECO stage's own detailed routing.
+
+15 Final revision in the base's outline
+---------------------------------------
+
+The final revision runs the base's layout stages on the patched netlist (33,205 cells at
+synthesis) in build/final/pnr, with the base's floorplan script, so its outline, pins, macros and
+grid are the base's. Two runs have not reached detailed routing. Run 17 is of commit 8a32668 and
+run 18 of commit f6cbc25, both with 4 threads up to global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement density
+     - E path after placement (into / from stage 3)
+     - tree, after repair (setup / hold, ns)
+     - global route
+     - stopped at
+   * - 17
+     - 0.60 (the base's)
+     - 84% / 79%
+     - +0.158 / +0.076
+     - 181 overflows in the first pass (168 on met3), in the channel above ``u_state_b``'s pins
+       (x 1,539 to 1,573 um, y 469 to 621 um); the antenna repair put in 468 jumpers and 3,203
+       diodes and rerouted 12,147 nets
+     - GRT-0232 (congestion too high) in that reroute, after 75 minutes
+   * - 18
+     - 0.45
+     - 92% / 86%
+     - -0.093 / +0.081
+     - no overflow (20.3% of the resources); setup -2.005 ns before repair, -1.282 ns after the
+       slew repair (100 buffers), +0.131 ns after the setup repair; hold +0.032 ns
+     - DPL-0036: the legalization after repair could not place 8 of the slew repair's long-wire
+       buffers (``wire16074`` to ``wire16146``) within 500 sites and 100 rows
+
+The catch-up logic adds about 3,400 cells to the scheduler beside the state memories, and at the
+base's density the placer packs them at the mouth of ``u_state_b``'s pins. Spreading the cells
+removed the overflow but lengthened the channel nets, so the slew repair placed buffers where no
+free row lies within the legalizer's reach. The stage scripts are the base's and are shared, and a
+change to them would rebuild the base from the same stage. The next run adds a soft placement
+blockage over the pin mouths of the state memories, or moves the long-wire buffers before the
+legalization, in a stage hook that only the final revision sets.
