@@ -877,3 +877,41 @@ free row lies within the legalizer's reach. The stage scripts are the base's and
 change to them would rebuild the base from the same stage. The next run adds a soft placement
 blockage over the pin mouths of the state memories, or moves the long-wire buffers before the
 legalization, in a stage hook that only the final revision sets.
+
+16 ECO routing of run 16
+------------------------
+
+The ECO stage is now two stages. ``9_eco_repair`` (flow/eco_repair.tcl) extracts the routed wires,
+repairs clock leaves, slew, load, setup and hold on them, legalizes only the new and resized cells,
+takes out the wires of every net whose pins changed and saves its database. ``9_eco``
+(flow/eco.tcl) routes and reports. The repair is the one of record 14: 745 nets to route again,
++0.008 ns of setup and +0.051 ns of hold on sign-off's parasitics before routing. The route stage
+was tried three ways, each from the same repair database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - routing
+     - result
+   * - 8a32668
+     - detailed routing of the 745 nets with the global-route stage's guides; on DRT-1231 the wires
+       of every net on the named cell are taken out and the routing runs again
+     - stopped twice on a reset pin without an access point (``u_regs.g_counter[2].value[4]`` in
+       pass 1, ``u_free_list.count[0]`` in pass 4), each time routed on after the retry; then held
+       at 4,900 to 4,650 violations from pass 5 to pass 14 (2,384 met1 shorts, 707 on met2 and 616
+       on met3, 477 met1 spacing), stopped by hand
+   * - 94f3877
+     - as before, after a global route of the 745 nets among the existing wires (67 overflows),
+       so that the new cells' nets have guides
+     - the same stop in pass 1 and the same retry, then held at 4,740 violations from pass 4,
+       stopped by hand
+   * - f6cbc25
+     - every signal wire taken out; global route of all nets and its antenna repair with the
+       global-route stage's settings; detailed routing of the whole block
+     - converging: 53,231 violations after the first pass, 220 after pass 16 at the time of this
+       record
+
+The detailed router left about 4,700 violations wherever it kept the old wires, with or without
+guides for the changed nets, while the same router from empty converged in 18 passes on run 16.
+The third way gives up the old wires, so the ECO's timing rests on new routes of every net.

@@ -55,7 +55,7 @@ is an estimate.
 Nothing here is signed off: no run has given SIGNOFF PASS. The whole sign-off run of run 16's routed
 database before its ECO passes every check but slack, electrical, antenna and the die area goal,
 which stand in signoff/pending with their figures, together with the project's own misses
-(utilization, clock skew and the E path).
+(utilization, clock skew and the E path). The final revision has no layout yet.
 
 RTL freeze: the base's RTL was frozen at commit a45f788. Two changes followed, each for a reason
 from a report: the registered correction candidate (run 13's setup misses) and synthesis without
@@ -65,27 +65,31 @@ state machine recoding and ROM merging (run 13's rtl check). The outline is unch
 Closed since run 13:
 - The rtl check's misses, at their cause in synthesis (record 12).
 - The flow times and repairs on sign-off's corners and extraction (record 13). Its report of run
-  16's routed wires equals sign-off's slack. The ECO stage that repairs slew, setup, hold, clock
-  leaves and antennas on those wires is written but does not finish yet (see below).
+  16's routed wires equals sign-off's slack.
 - The design-wide slew limit is the cells' own; only the SRAM address and mask pins keep 0.5 ns,
   which took 90,000 um2 of cells out of the routed base (record 11).
 - The IR feed points are generated from the grid and checked (`make power-sources-check`), and the
   floorplan check holds utilization to its target and lists the miss.
 - The parked-list burst is built by the bench (509 slots of delay at worst, never early) and the
   last surviving mutant is caught (30 of 30 and 20 of 20).
+- The hand-off views build from a routed database (`make views`, `make final-views`) and are
+  checked, with a bad-input test; on run 16's routed base before its ECO, 59 of 59 items pass.
+- The integration notes give what the chip top needs to place the block.
 
 Open:
-- The ECO stage on the routed wires stops in detailed routing on a reset pin without an access
-  point (DRT-1231), so setup, hold, slew, load and antennas stay as the routed database left them.
-  Its repair round reached +0.008 ns of setup and +0.051 ns of hold on sign-off's parasitics
-  before that (record 14). The next step is to find why the router loses that access point.
+- The ECO stage: its repair round reaches +0.008 ns of setup and +0.051 ns of hold on sign-off's
+  parasitics, but routing only the changed nets held at about 4,700 violations (record 16). The
+  stage now routes every net again; its first such run had 220 violations left after 16 passes at
+  the time of this landing. Until it lands, setup, hold, slew, load and antennas stand as the routed
+  database before the ECO left them.
 - Utilization and outline (design review, finding R17): 15.7% at placement in run 13's outline, and
   the die is 29% over its goal. Two new floorplans at the die bound overflowed at global route
   (runs 14 and 15), so the outline stands.
 - Clock skew at ss: 0.842 ns against 0.7 ns before the ECO's balancing of the extracted tree.
 - The E path takes 88% of the period after placement against 80%: the 1.5 ns slew limit leaves weak
   drivers on the stage-2 adders, and placement repairs no setup. The final revision's tolerance
-  select lies on the same path (84% into stage 3 in its own placement).
+  select lies on the same path (84% into stage 3 in its placement at the base's density, 92% at
+  0.45).
 - A parked list that finds the list queue full waits one more turn of the wheel, up to 576 slots
   past the starvation bound (509 measured), never early.
 - Every open item stands in signoff/pending with its figure.
@@ -96,12 +100,17 @@ The catch-up is specified (plan, section "Final revision"; interface notes, sect
 modelled (14 model cases), reviewed (design review, R24 to R30) and written as patches in eco/:
 `make final-sources` applies the RTL patch and the testbench patch to a copy in build/final/src.
 On that copy (patches of commit 5c599f7, unchanged since) `signoff run signoff/shaper_final.toml
---only lock,design,bench,mutants,coverage` passes: 12 of 12 runs, mutants 30 of 30 and 20 of 20, 99.7% of lines and 98.7% of branches.
-Synthesis gives 33,205 cells (+11% on the base's 29,825), and after placement the E path takes 84%
-of the period into stage 3 and 79% from it. Its layout in the base's outline (a scripted stage on
-the base's routed database) and its sign-off are not done yet, and neither are the hand-off views
-and the release. A catch-up flow conforms on the line to its sustained contract with twice its
-tolerance (design review, R24), which the customer must confirm.
+--only lock,design,bench,mutants,coverage` passes: 12 of 12 runs, mutants 30 of 30 and 20 of 20,
+99.7% of lines and 98.7% of branches. Synthesis gives 33,205 cells (+11% on the base's 29,825).
+
+Its layout runs the base's stages on the final netlist (`make final-droute` and so on) with the
+base's floorplan script, and signoff/shaper_final.toml holds the base's outline, pins, pin order
+and met5 grid in its [frozen] table. Neither layout run has reached detailed routing (runs 17 and
+18, record 15): at the base's placement density global routing overflowed above the state
+memories' pins and stopped in its antenna repair (GRT-0232), and at 0.45 the legalization after the
+slew repair could not place eight long-wire buffers (DPL-0036). The final revision's sign-off,
+views and release are therefore not done. A catch-up flow conforms on the line to its sustained
+contract with twice its tolerance (design review, R24), which the customer must confirm.
 
 ## Building and testing
 
@@ -116,14 +125,15 @@ routing and the ECO), so that runs repeat.
 |---|---|
 | `make ci` | the CI run: model cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan to placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed point check, each with its bad-input test |
 | `make synth` | ORFS synthesis into build/synth/ |
-| `make place`, `cts`, `groute`, `droute`, `eco`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes |
+| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes |
+| `make views`, `views-check-bad` | the hand-off views of the base from its routed database into build/pnr/views/, with their check and its bad-input test |
 | `make floorplan-check` | the floorplan and scan check on the placed database |
 | `make power-sources-check`, `power-sources-update` | the IR feed points of signoff/shaper.toml against the grid database, and their rewrite |
 | `make clock-check` | the clock skew and port register check on the final (else the tree's) database |
 | `make scan-flush reset-xcheck` | the scan shift simulation through every chain and the four-state reset check |
 | `make picture` | runs/layout.png and runs/congestion.png |
-| `make signoff` | every stage to GDS from a clean checkout, the project's own checks on the final netlist and database, each with its bad-input test, and the whole sign-off run with `--record` |
-| `make final-sources`, `final-synth`, `final-place` | the final revision's patched copy, its synthesis and its placement |
+| `make signoff` | both revisions to GDS from a clean checkout, the project's own checks (scan flush, reset check, clock check, floorplan and scan check, IR feed points, views), each with its bad-input test, on each revision's final netlist and database, and the whole sign-off run of each with `--record` |
+| `make final-sources`, `final-synth`, `final-place` ... `final-gds`, `final-views` | the final revision's patched copy, its synthesis, its layout stages into build/final/pnr/ and its views |
 
 The test command that CI calls is `bash .ci/run`, which runs `make ci`.
 
