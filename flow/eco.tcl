@@ -20,8 +20,8 @@ file mkdir $reports
 # GLOBAL ROUTE
 # Routing only the changed nets stalled twice on run 16, near 4,700 violations after 14 passes,
 # with and without fresh guides for them. Every signal wire is therefore taken out, and the nets
-# are routed globally and in detail again with the global-route stage's settings and its antenna
-# repair, as the first routing converged.
+# are routed globally and in detail again with the global-route stage's settings, as the first
+# routing converged.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -35,7 +35,7 @@ set_global_routing_layer_adjustment met4 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -verbose -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $reports/eco_congestion.rpt
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 5 -ratio_margin 50
 check_placement -verbose
 write_guides $::env(PNR_DIR)/9_eco.guide
 read_guides $::env(PNR_DIR)/9_eco.guide
@@ -79,16 +79,12 @@ set tries [route_changed_nets $reports/eco_drc.rpt]
 puts "ECO: routed after $tries stops on pin access"
 
 # ANTENNAS
-# Detailed routing changes the wires that the diodes of the global-route stage were chosen for,
-# so the rule is checked on the routed wires and diodes go in until no net breaks it.
-set rounds 0
-while {[check_antennas -report_file $reports/eco_antenna_$rounds.rpt] > 0 && $rounds < 4} {
-  incr rounds
-  repair_antennas -ratio_margin 10
-  route_changed_nets $reports/eco_antenna_drc_$rounds.rpt
-}
+# A second detailed routing in run 16's ECO, for 211 diodes after the whole block had routed clean,
+# began at 12,359 violations and held above 5,000, as every routing that kept routed wires on this
+# block has done. Diodes therefore go in only at the global route above, with a margin of 50% since
+# 105 nets broke the rule on the routed wires at 30%, and the nets left over are reported.
 set antenna_nets [check_antennas -report_file $reports/eco_antenna_final.rpt]
-puts "ECO: $rounds antenna rounds, $antenna_nets nets over the rule"
+puts "ECO: $antenna_nets nets over the antenna rule after routing"
 global_connect
 write_db $::env(PNR_DIR)/9_eco.odb
 
