@@ -909,9 +909,20 @@ was tried three ways, each from the same repair database.
    * - f6cbc25
      - every signal wire taken out; global route of all nets and its antenna repair with the
        global-route stage's settings; detailed routing of the whole block
-     - converging: 53,231 violations after the first pass, 220 after pass 16 at the time of this
-       record
+     - global route without overflow (17.1% of the resources), 319 jumpers and 1,269 diodes;
+       detailed routing from 53,231 violations to none in 22 passes (2 h 50 min on 8 threads, beside
+       a second run for an hour). 105 nets then broke the antenna rule. The stage's antenna round put
+       in 211 diodes, and its detailed routing began at 12,359 violations and held at 5,425 after
+       three passes, so the run was stopped by hand before it wrote its database
+   * - 4bbdea4
+     - as f6cbc25, with the global-route antenna repair at a 50% margin and no antenna round
+       after detailed routing
+     - running at the time of this record
 
-The detailed router left about 4,700 violations wherever it kept the old wires, with or without
-guides for the changed nets, while the same router from empty converged in 18 passes on run 16.
-The third way gives up the old wires, so the ECO's timing rests on new routes of every net.
+Every detailed routing that kept routed wires held near 5,000 violations, mostly met1 shorts: the
+745 changed nets with or without fresh guides, and the 211 diodes after a clean routing of the
+whole block in the same session. From empty, the same router converged each time (run 16 and the
+third try). This points to violations that the router finds in its own wires once they are read
+back from the database, since sign-off's DRC found none on run 16's routed database, but the cause
+is not found. The ECO's timing therefore rests on new routes of every net, and diodes go in only
+before detailed routing.

@@ -78,10 +78,12 @@ Closed since run 13:
 
 Open:
 - The ECO stage: its repair round reaches +0.008 ns of setup and +0.051 ns of hold on sign-off's
-  parasitics, but routing only the changed nets held at about 4,700 violations (record 16). The
-  stage now routes every net again; its first such run had 220 violations left after 16 passes at
-  the time of this landing. Until it lands, setup, hold, slew, load and antennas stand as the routed
-  database before the ECO left them.
+  parasitics, but every detailed routing on this block that keeps routed wires holds near 5,000
+  violations (record 16). The stage therefore routes every net again: the whole block routed clean
+  in 22 passes, and then a routing round for 211 antenna diodes held above 5,000 violations. The
+  stage now puts its diodes in at global route only; that run was still routing at this landing.
+  Until an ECO run lands, setup, hold, slew, load and antennas stand as the routed database before
+  the ECO left them.
 - Utilization and outline (design review, finding R17): 15.7% at placement in run 13's outline, and
   the die is 29% over its goal. Two new floorplans at the die bound overflowed at global route
   (runs 14 and 15), so the outline stands.
@@ -102,6 +104,13 @@ modelled (14 model cases), reviewed (design review, R24 to R30) and written as p
 On that copy (patches of commit 5c599f7, unchanged since) `signoff run signoff/shaper_final.toml
 --only lock,design,bench,mutants,coverage` passes: 12 of 12 runs, mutants 30 of 30 and 20 of 20,
 99.7% of lines and 98.7% of branches. Synthesis gives 33,205 cells (+11% on the base's 29,825).
+
+| target (the specification's) | final revision | run |
+|---|---|---|
+| about 36,000 cells at synthesis | 33,205 standard cells | final-synth, patches of commit 5c599f7 |
+| testbench, mutants, coverage | 12 of 12 runs; 30 of 30 and 20 of 20 mutants; 99.7% of lines, 98.7% of branches | signoff run --only lock,design,bench,mutants,coverage |
+| E path at most 80% of the period after placement | 84% into stage 3 and 79% from it at the base's density (run 17), 92% and 86% at 0.45 (run 18): not met | runs 17 and 18 |
+| 46% utilization in the base's outline, timing, layout checks | not reached: both layout runs stopped at global routing | runs 17 and 18 |
 
 Its layout runs the base's stages on the final netlist (`make final-droute` and so on) with the
 base's floorplan script, and signoff/shaper_final.toml holds the base's outline, pins, pin order
