@@ -19,9 +19,10 @@ the same floorplan.
 ## Targets and results
 
 Figures are from run 16 of the base revision unless a row says otherwise. Its stages up to detailed
-routing were built by `make gds` from a clean checkout of commit a2b862d, and they are unchanged
-through the landing: the later commits touch only the ECO stage, documents, the final revision's
-patches and the bench. The ECO stage then stopped in detailed routing (record 14), so the routed
+routing were built by `make gds` from a clean checkout of commit a2b862d, and their scripts,
+constraints, RTL and synthesis settings are unchanged through this landing: the later commits touch
+the ECO stages, the views target, make signoff, the final revision's flow and configuration,
+documents and the bench. No ECO run has finished yet (records 14 and 16), so the routed
 database was filled and streamed by hand and judged by a whole `signoff run` with a scratch copy of
 the configuration, and by the project's own checks run from their scripts. That run is not the
 flow's own `make signoff`, and runs/signoff.csv still holds run 13's figures. Timing at
