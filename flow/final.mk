@@ -40,10 +40,12 @@ final-synth: $(FINAL_SYNTH_NETLIST)
 # the base's outline, pins, macros and grid, which sign-off's [frozen] table compares with the
 # base's database. At the base's placement density of 0.60 the final netlist left 181 overflows in
 # the middle of the channel (x 1,539 to 1,573 um) and global routing stopped with GRT-0232 in its
-# antenna repair, so the final revision spreads its cells to 0.45.
+# antenna repair, so the final revision spreads its cells to 0.45. At 0.45 the legalizer then
+# failed on eight long-wire buffers over the SRAMs (DPL-0036), so its stages run through the hook
+# of flow/stage_hook.tcl, which moves such cells to the macro's edge first.
 FINAL_PLACE_DENSITY := 0.45
 FINAL_PNR := $(MAKE) --no-print-directory PNR_DIR=$(FINAL_DIR)/pnr PNR_NETLIST=$(FINAL_SYNTH_NETLIST) PNR_REVISION=final \
-  PNR_PLACE_DENSITY=$(FINAL_PLACE_DENSITY)
+  PNR_PLACE_DENSITY=$(FINAL_PLACE_DENSITY) PNR_STAGE_HOOK=flow/stage_hook.tcl
 
 final-place final-cts final-groute final-droute final-eco final-final final-gds final-views: final-%: final-synth
 	$(FINAL_PNR) $*

@@ -35,18 +35,23 @@ PNR_ENV = PLATFORM_DIR=$(PNR_PLATFORM_DIR) PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_
   PNR_PLACE_DENSITY=$(PNR_PLACE_DENSITY) PNR_CHANNEL=$(PNR_CHANNEL) PNR_MAX_ROUTING_LAYER=$(PNR_MAX_ROUTING_LAYER) \
   QT_QPA_PLATFORM=offscreen
 
+# PNR_STAGE_HOOK, when set, names a script that runs each stage script (given to it as
+# PNR_STAGE_SCRIPT) inside itself; the final revision's stages run through flow/stage_hook.tcl.
+PNR_STAGE_HOOK ?=
+
 # A stage runs again only when the content of its inputs or the settings change, whatever
 # their dates: the hash of both is kept beside the stage's database.
 # $(call pnr_stage,stage,script)
 define pnr_stage
 	@mkdir -p $(PNR_DIR)/logs
-	@hash=$$( { cat $(filter-out pnr-force,$^); echo '$(PNR_SETTINGS)'; } | sha256sum | cut -d' ' -f1); \
+	@hash=$$( { cat $(filter-out pnr-force,$^) $(PNR_STAGE_HOOK); echo '$(PNR_SETTINGS)'; } | sha256sum | cut -d' ' -f1); \
 	if [ -f $@ ] && [ "$$hash" = "$$(cat $(PNR_DIR)/$(1).stamp 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $(PNR_DIR)/$(1).stamp; \
 	  echo "$(1): openroad $(2), log in $(PNR_DIR)/logs/$(1).log"; \
-	  if ! $(PNR_ENV) openroad -no_init -exit $(2) > $(PNR_DIR)/logs/$(1).log 2>&1; then \
+	  if ! $(PNR_ENV) PNR_STAGE_SCRIPT=$(2) openroad -no_init -exit $(or $(PNR_STAGE_HOOK),$(2)) \
+	    > $(PNR_DIR)/logs/$(1).log 2>&1; then \
 	    tail -n 30 $(PNR_DIR)/logs/$(1).log; exit 1; \
 	  fi; \
 	  echo $$hash > $(PNR_DIR)/$(1).stamp; \
