@@ -1,4 +1,4 @@
-read_db $::env(PNR_DIR)/9_eco.odb
+read_db $::env(PNR_DIR)/$::env(PNR_FINAL_INPUT).odb
 source flow/common.tcl
 
 # FILL

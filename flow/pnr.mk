@@ -33,7 +33,7 @@ PNR_ENV = PLATFORM_DIR=$(PNR_PLATFORM_DIR) PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_
   PNR_SDC=$(PNR_SDC) PNR_MACRO_DIR=$(PNR_MACRO_DIR) PNR_THREADS=$(PNR_THREADS) \
   PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS) \
   PNR_PLACE_DENSITY=$(PNR_PLACE_DENSITY) PNR_CHANNEL=$(PNR_CHANNEL) PNR_MAX_ROUTING_LAYER=$(PNR_MAX_ROUTING_LAYER) \
-  QT_QPA_PLATFORM=offscreen
+  PNR_FINAL_INPUT=$(PNR_FINAL_INPUT) QT_QPA_PLATFORM=offscreen
 
 # PNR_STAGE_HOOK, when set, names a script that runs each stage script (given to it as
 # PNR_STAGE_SCRIPT) inside itself; the final revision's stages run through flow/stage_hook.tcl.
@@ -92,7 +92,10 @@ $(PNR_ECO_ODB): flow/eco.tcl flow/eco_report.tcl flow/extract.tcl flow/extract_s
   $(PNR_ECO_REPAIR_ODB) $(PNR_GROUTE_ODB) $(PNR_SDC) pnr-force
 	$(call pnr_stage,9_eco,flow/eco.tcl)
 
-$(PNR_FINAL_ODB): flow/final.tcl flow/common.tcl $(PNR_ECO_ODB) pnr-force
+# PNR_FINAL_INPUT names the stage whose database the final stage fills: the ECO's, unless a run
+# is taken straight from detailed routing (PNR_FINAL_INPUT=9_droute), without the ECO round.
+PNR_FINAL_INPUT ?= 9_eco
+$(PNR_FINAL_ODB): flow/final.tcl flow/common.tcl $(PNR_DIR)/$(PNR_FINAL_INPUT).odb pnr-force
 	$(call pnr_stage,final,flow/final.tcl)
 
 # GDS
