@@ -96,27 +96,41 @@ OWN_CHECK_SETTINGS_final := PNR_DIR=build/final/pnr PNR_NETLIST=$(FINAL_SYNTH_NE
   SYNTH_NETLIST=$(FINAL_SYNTH_NETLIST) DFT_DIR=build/final/dft DFT_PLACED_ODB=build/final/pnr/final.odb \
   POWER_CONFIG=signoff/shaper_final.toml
 
+# signoff-base and signoff-final do the same for one revision; signoff runs both, each step even
+# after a failure of the other.
+SIGNOFF_CONFIG_base := signoff/shaper.toml
+SIGNOFF_CONFIG_final := signoff/shaper_final.toml
+SIGNOFF_OUT_base := build/signoff/shaper
+SIGNOFF_OUT_final := build/signoff/shaper_final
+SIGNOFF_GDS_base := gds
+SIGNOFF_GDS_final := final-gds
+
+.PHONY: signoff signoff-base signoff-final
 signoff:
-	@$(MAKE) --no-print-directory synth
-	@$(MAKE) --no-print-directory gds
-	@$(MAKE) --no-print-directory final-gds
-	@for revision in base final; do \
-	  passed=0; failed=0; \
-	  for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check $(OWN_CHECK_SETTINGS_base) \
-	        $$([ $$revision = final ] && echo '$(OWN_CHECK_SETTINGS_final)'); then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "OWN CHECK FAILED: $$revision $$check"; fi; \
-	  done; \
-	  echo "own checks, $$revision: $$passed passed, $$failed failed"; \
-	done | tee build/own-checks.txt
-	-signoff run signoff/shaper.toml --out build/signoff/shaper -j $(SIGNOFF_JOBS) --record
-	-signoff run signoff/shaper_final.toml --out build/signoff/shaper_final -j $(SIGNOFF_JOBS) --record
-	@grep '^own checks' build/own-checks.txt
+	-@$(MAKE) --no-print-directory signoff-base
+	-@$(MAKE) --no-print-directory signoff-final
+	@cat build/own-checks-base.txt build/own-checks-final.txt 2>/dev/null | grep '^own checks' || true
 	@for run in shaper shaper_final; do \
 	  python3 -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
 	    $$run build/signoff/$$run/report.json || echo "$$run: no sign-off report"; \
 	done
-	@! grep -q ' [1-9][0-9]* failed' build/own-checks.txt
+	@grep -q '^own checks, base: [0-9]* passed, 0 failed' build/own-checks-base.txt
+	@grep -q '^own checks, final: [0-9]* passed, 0 failed' build/own-checks-final.txt
+
+signoff-base signoff-final: signoff-%:
+	@$(MAKE) --no-print-directory $(SIGNOFF_GDS_$*)
+	@mkdir -p build
+	@{ passed=0; failed=0; \
+	  for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check $(OWN_CHECK_SETTINGS_base) \
+	        $$([ $* = final ] && echo '$(OWN_CHECK_SETTINGS_final)'); then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "OWN CHECK FAILED: $* $$check"; fi; \
+	  done; \
+	  echo "own checks, $*: $$passed passed, $$failed failed"; } | tee build/own-checks-$*.txt
+	-signoff run $(SIGNOFF_CONFIG_$*) --out $(SIGNOFF_OUT_$*) -j $(SIGNOFF_JOBS) --record
+	@python3 -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
+	  $* $(SIGNOFF_OUT_$*)/report.json || echo "$*: no sign-off report"
+	@grep -q '^own checks, $*: [0-9]* passed, 0 failed' build/own-checks-$*.txt
 
 # CI
 # Every step runs even after a failure, so one landing shows all that broke. Steps after synthesis need its netlist.
