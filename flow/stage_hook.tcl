@@ -1,11 +1,13 @@
 # LAYOUT STAGE WITH THE LEGALIZER HOOK
-# Runs one stage script (PNR_STAGE_SCRIPT) unchanged, with every call of detailed_placement
-# preceded by a move of the standard cells that lie over a macro or a hard placement blockage to
-# the nearest edge of it. The repair's long-wire buffers go in at Steiner points, which can lie over
-# an SRAM, and the legalizer searches only 500 sites and 100 rows round a cell: from the middle of a
-# 683 um macro it finds no row (DPL-0036 on eight buffers in the final revision's global-route
-# stage, record 15). The final revision's stages run through this script; the base's stages, which
-# never met the fault, run their scripts directly.
+# Runs one stage script (PNR_STAGE_SCRIPT) unchanged, with every call of detailed_placement and
+# of repair_timing preceded by a move of the standard cells that lie over a macro or a hard
+# placement blockage to the nearest edge of it. The repair's long-wire buffers go in at Steiner
+# points, which can lie over an SRAM, and the legalizer searches only 500 sites and 100 rows round a
+# cell: from the middle of a 683 um macro it finds no row (DPL-0036 on eight buffers in the final
+# revision's global-route stage, record 15). The hold repair legalizes its own buffers, and with
+# them every cell still over a macro, so repair_timing is preceded by the move too. The final
+# revision's stages run through this script; the base's stages, which never met the fault, run
+# their scripts directly.
 
 proc shaper_cells_off_macros {} {
   set block [ord::get_db_block]
@@ -78,7 +80,15 @@ proc shaper_cells_off_macros {} {
 rename detailed_placement shaper_detailed_placement
 proc detailed_placement {args} {
   shaper_cells_off_macros
+  flush stdout
   uplevel 1 [list shaper_detailed_placement {*}$args]
+}
+
+rename repair_timing shaper_repair_timing
+proc repair_timing {args} {
+  shaper_cells_off_macros
+  flush stdout
+  uplevel 1 [list shaper_repair_timing {*}$args]
 }
 
 source $::env(PNR_STAGE_SCRIPT)
