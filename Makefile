@@ -92,8 +92,8 @@ early: place
 OWN_CHECKS := scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad clock-check clock-check-bad \
   floorplan-check floorplan-check-bad power-sources-check power-sources-check-bad views views-check-bad
 OWN_CHECK_SETTINGS_base := DFT_PLACED_ODB=build/pnr/final.odb
-OWN_CHECK_SETTINGS_final := PNR_DIR=build/final/pnr PNR_NETLIST=$(FINAL_SYNTH_NETLIST) PNR_REVISION=final \
-  SYNTH_NETLIST=$(FINAL_SYNTH_NETLIST) DFT_DIR=build/final/dft DFT_PLACED_ODB=build/final/pnr/final.odb \
+OWN_CHECK_SETTINGS_final := $(FINAL_PNR_SETTINGS) \
+  DFT_SYNTH_NETLIST=$(FINAL_SYNTH_NETLIST) DFT_DIR=build/final/dft DFT_PLACED_ODB=build/final/pnr/final.odb \
   POWER_CONFIG=signoff/shaper_final.toml
 
 # signoff-base and signoff-final do the same for one revision; signoff runs both, each step even
@@ -105,7 +105,7 @@ SIGNOFF_OUT_final := build/signoff/shaper_final
 SIGNOFF_GDS_base := gds
 SIGNOFF_GDS_final := final-gds
 
-.PHONY: signoff signoff-base signoff-final
+.PHONY: signoff signoff-base signoff-final own-checks-base own-checks-final
 signoff:
 	-@$(MAKE) --no-print-directory signoff-base
 	-@$(MAKE) --no-print-directory signoff-final
@@ -117,7 +117,7 @@ signoff:
 	@grep -q '^own checks, base: [0-9]* passed, 0 failed' build/own-checks-base.txt
 	@grep -q '^own checks, final: [0-9]* passed, 0 failed' build/own-checks-final.txt
 
-signoff-base signoff-final: signoff-%:
+own-checks-base own-checks-final: own-checks-%:
 	@$(MAKE) --no-print-directory $(SIGNOFF_GDS_$*)
 	@mkdir -p build
 	@{ passed=0; failed=0; \
@@ -127,6 +127,11 @@ signoff-base signoff-final: signoff-%:
 	    else failed=$$((failed + 1)); echo "OWN CHECK FAILED: $* $$check"; fi; \
 	  done; \
 	  echo "own checks, $*: $$passed passed, $$failed failed"; } | tee build/own-checks-$*.txt
+	@grep -q '^own checks, $*: [0-9]* passed, 0 failed' build/own-checks-$*.txt
+
+signoff-base signoff-final: signoff-%:
+	@$(MAKE) --no-print-directory $(SIGNOFF_GDS_$*)
+	-@$(MAKE) --no-print-directory own-checks-$*
 	-signoff run $(SIGNOFF_CONFIG_$*) --out $(SIGNOFF_OUT_$*) -j $(SIGNOFF_JOBS) --record
 	@python3 -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
 	  $* $(SIGNOFF_OUT_$*)/report.json || echo "$*: no sign-off report"

@@ -44,8 +44,10 @@ final-synth: $(FINAL_SYNTH_NETLIST)
 # failed on eight long-wire buffers over the SRAMs (DPL-0036), so its stages run through the hook
 # of flow/stage_hook.tcl, which moves such cells to the macro's edge first.
 FINAL_PLACE_DENSITY := 0.45
-FINAL_PNR := $(MAKE) --no-print-directory PNR_DIR=$(FINAL_DIR)/pnr PNR_NETLIST=$(FINAL_SYNTH_NETLIST) PNR_REVISION=final \
+# The own checks of make signoff run with the same settings, since every stage's hash holds them.
+FINAL_PNR_SETTINGS := PNR_DIR=$(FINAL_DIR)/pnr PNR_NETLIST=$(FINAL_SYNTH_NETLIST) PNR_REVISION=final \
   PNR_PLACE_DENSITY=$(FINAL_PLACE_DENSITY) PNR_STAGE_HOOK=flow/stage_hook.tcl
+FINAL_PNR := $(MAKE) --no-print-directory $(FINAL_PNR_SETTINGS)
 
 final-place final-cts final-groute final-droute final-eco final-final final-gds final-views: final-%: final-synth
 	$(FINAL_PNR) $*
