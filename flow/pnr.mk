@@ -92,9 +92,12 @@ $(PNR_ECO_ODB): flow/eco.tcl flow/eco_report.tcl flow/extract.tcl flow/extract_s
   $(PNR_ECO_REPAIR_ODB) $(PNR_GROUTE_ODB) $(PNR_SDC) pnr-force
 	$(call pnr_stage,9_eco,flow/eco.tcl)
 
-# PNR_FINAL_INPUT names the stage whose database the final stage fills: the ECO's, unless a run
-# is taken straight from detailed routing (PNR_FINAL_INPUT=9_droute), without the ECO round.
-PNR_FINAL_INPUT ?= 9_eco
+# PNR_FINAL_INPUT names the stage whose database the final stage fills. It is detailed routing's:
+# the ECO stage (make eco, PNR_FINAL_INPUT=9_eco) routed run 16 clean but left it worse than before,
+# setup -1.526 ns against -0.697 ns and 804 pins over a slew or load limit against 264, since the
+# diodes of its global route at a 50% margin load nets that its repair had already sized (runs,
+# record 16). It stays a target until it improves on the routed database.
+PNR_FINAL_INPUT ?= 9_droute
 $(PNR_FINAL_ODB): flow/final.tcl flow/common.tcl $(PNR_DIR)/$(PNR_FINAL_INPUT).odb pnr-force
 	$(call pnr_stage,final,flow/final.tcl)
 

@@ -926,3 +926,57 @@ third try). This points to violations that the router finds in its own wires onc
 back from the database, since sign-off's DRC found none on run 16's routed database, but the cause
 is not found. The ECO's timing therefore rests on new routes of every net, and diodes go in only
 before detailed routing.
+
+17 Final revision routed in the base's outline
+----------------------------------------------
+
+Run 19 is of commit b869d62: the final revision's stages run through flow/stage_hook.tcl, which
+moves every movable cell that overlaps an SRAM or a hard blockage, or sticks out of the core, to the
+nearest place beside it before each ``detailed_placement`` and ``repair_timing``. Run 18 had stopped
+on eight long-wire buffers over an SRAM; a first version of the hook ran only before
+``detailed_placement`` and the hold repair, which legalizes by itself, then stopped on seven slew
+repair buffers in the 2.3 um strip between the north SRAMs and the core's top edge
+(``wire16141`` to ``wire16146`` at y 1,196.8 um), outside every row and 154 rows from the channel.
+The hook as committed moved them 421.6 um into the channel. The base's stages run their scripts
+directly, so their hashes did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 19 (final revision, density 0.45, 4 threads, 8 for detailed routing)
+   * - placement
+     - hook moved 523 cells (slew repair buffers and logic that the global placer left over SRAMs);
+       E path 92% into stage 3 (0.639 ns of slack) and 86% from it
+   * - tree, after repair (estimate)
+     - -0.093 / +0.081 ns (setup / hold)
+   * - global route, first pass
+     - no overflow (20.3% of the resources); antenna repair at a 30% margin put in 840 jumpers and
+       5,502 diodes; then -1.623 / -0.677 ns
+   * - repair on global routes
+     - slew repair 104 buffers; setup +0.203 ns; hold repair of 591 endpoints to +0.100 ns with 4
+       delay buffers and 5 resized cells
+   * - global route, second pass
+     - no overflow (21.0%); antenna repair put in 525 jumpers and 1,962 diodes after the timing repair,
+       up to 66 diodes on one net; then setup -3.677 ns (TNS -219.0 ns), hold +0.045 ns, and about
+       300 pins over their slew limit (worst ``u_contract1.u_macro/din0[15]``, 3.43 ns)
+   * - detailed route
+     - 0 violations after 12 passes, 1 h 40 min on 8 threads beside the base's ECO; 3.01 m of wire
+   * - final stage
+     - taken from detailed routing (``PNR_FINAL_INPUT=9_droute``): the ECO round of the base (repair
+       on extracted wires and a new routing of every net, about three hours) did not fit in the
+       session
+
+The worst setup path after the second pass runs from ``u_slot_timer.clear_count[9]`` through three
+of the hold repair's delay cells (4.4 ns between them) into ``u_parity_report.error_index``: the
+hold repair put its delay on a net that also feeds setup-critical logic, and the second antenna
+round loaded the channel nets with diodes after the repair had seen them. The base's same stage
+ended at -0.065 ns with its second round of 1,233 diodes, so the final revision's spread placement
+is what lengthens the nets that the diodes load. The project's own checks on the final database:
+scan flush 8 of 8 (seven chains of 1,004 flops on ``core_clk`` and 78 on ``mgmt_clk``), reset
+check 7 of 7, floorplan and scan check 106 passed with utilization listed (16.8% against 46%), IR
+feed points held, views 59 of 59, each bad-input test rejected; the clock check failed: 1.360 ns of
+skew at ss (0.808 ns at tt, 0.497 ns at ff) against 0.7 ns, from 5.660 ns at
+``u_ingress.g_entry[40].entry[15]`` to 7.020 ns at ``u_state_a.u_macro/clk0``, and one port register
+0.700 ns after the mean at ss against 0.5 ns. The base's ECO stage balances the extracted tree's
+leaves; the final revision has not had that stage.
