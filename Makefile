@@ -157,15 +157,17 @@ ci:
 
 # PICTURES
 # runs/layout.png and runs/congestion.png are generated here from the final database and the
-# global-route database, scaled down.
+# global-route database, scaled down; make final-picture writes the final revision's as
+# runs/final_layout.png and runs/final_congestion.png.
+PICTURE_PREFIX ?=
 picture: $(PNR_FINAL_ODB)
 	QT_QPA_PLATFORM=offscreen PNR_CHECK_ODB=$(PNR_FINAL_ODB) PNR_PICTURE=$(PNR_DIR)/layout.png \
 	  openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen PNR_CHECK_ODB=$(PNR_GROUTE_ODB) PNR_PICTURE=$(PNR_DIR)/groute.png \
 	  PNR_CONGESTION_PICTURE=$(PNR_DIR)/congestion.png \
 	  openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/logs/picture_groute.log 2>&1
-	convert $(PNR_DIR)/layout.png -resize 1200x runs/layout.png
-	convert $(PNR_DIR)/congestion.png -resize 1200x runs/congestion.png
+	convert $(PNR_DIR)/layout.png -resize 1200x runs/$(PICTURE_PREFIX)layout.png
+	convert $(PNR_DIR)/congestion.png -resize 1200x runs/$(PICTURE_PREFIX)congestion.png
 
 clean::
 	rm -rf build/synth build/sram $(STAMPS) build/signoff_ci build/signoff_early build/signoff/shaper

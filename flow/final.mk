@@ -11,7 +11,8 @@ FINAL_SYNTH_NETLIST := $(FINAL_DIR)/synth/results/sky130hd/shaper/final/1_2_yosy
 FINAL_ORFS_SYNTH := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FINAL_SYNTH_CONFIG) \
   WORK_HOME=$(CURDIR)/$(FINAL_DIR)/synth
 
-.PHONY: final-sources final-synth final-place final-cts final-groute final-droute final-eco final-final final-gds final-views
+.PHONY: final-sources final-synth final-place final-cts final-groute final-droute final-eco final-final final-gds final-views \
+  final-picture
 
 final-sources:
 	rm -rf $(FINAL_SRC)
@@ -51,6 +52,9 @@ FINAL_PNR := $(MAKE) --no-print-directory $(FINAL_PNR_SETTINGS)
 
 final-place final-cts final-groute final-droute final-eco final-final final-gds final-views: final-%: final-synth
 	$(FINAL_PNR) $*
+
+final-picture: final-synth
+	$(FINAL_PNR) picture PICTURE_PREFIX=final_
 
 clean::
 	rm -rf $(FINAL_SRC) $(FINAL_DIR)/synth $(FINAL_DIR)/pnr $(STAMPS)/final_synth.sum

@@ -917,7 +917,11 @@ was tried three ways, each from the same repair database.
    * - 4bbdea4
      - as f6cbc25, with the global-route antenna repair at a 50% margin and no antenna round
        after detailed routing
-     - running at the time of this record
+     - global route without overflow (17.1%); 529 jumpers and 6,007 diodes in five rounds (3,548 in
+       the first); detailed routing from 54,055 violations to none, one met1 short between
+       ``_04477_`` and ``_04478_`` held from pass 30 to pass 41; 4 h 02 min on 8 threads beside the
+       final revision's run. On sign-off's parasitics: setup -1.526 ns (TNS -17.5 ns), hold
+       +0.054 ns, 804 pins over a slew or load limit, 102 nets over the antenna rule
 
 Every detailed routing that kept routed wires held near 5,000 violations, mostly met1 shorts: the
 745 changed nets with or without fresh guides, and the 211 diodes after a clean routing of the
@@ -926,6 +930,16 @@ third try). This points to violations that the router finds in its own wires onc
 back from the database, since sign-off's DRC found none on run 16's routed database, but the cause
 is not found. The ECO's timing therefore rests on new routes of every net, and diodes go in only
 before detailed routing.
+
+The last try routed, and left the block worse than the routed database before the ECO (-0.697 ns,
+264 slew and load misses). Its worst path ends in ``wire14298`` (``clkbuf_1``), which drives
+``u_contract0.u_macro/addr0[8]`` and eleven diodes at 2.82 ns of slew (2.08 ns of delay); the
+worst slew is 5.19 ns at ``u_state_a.u_macro/addr1[6]``. The repair round had sized these drivers
+for nets without diodes, and the diodes of the new global route at a 50% margin (6,007, against
+1,269 at 30%) went in after it, with no repair behind them. The final stage therefore fills the
+routed database (``PNR_FINAL_INPUT = 9_droute``), and the ECO stays a target, run by ``make eco``,
+until it improves on it. Its next form repairs slew and load after its antenna repair, with the
+diodes in place, before detailed routing.
 
 17 Final revision routed in the base's outline
 ----------------------------------------------
@@ -958,7 +972,7 @@ directly, so their hashes did not change.
        delay buffers and 5 resized cells
    * - global route, second pass
      - no overflow (21.0%); antenna repair put in 525 jumpers and 1,962 diodes after the timing repair,
-       up to 66 diodes on one net; then setup -3.677 ns (TNS -219.0 ns), hold +0.045 ns, and about
+       and up to 66 diodes on one net over both rounds; then setup -3.677 ns (TNS -219.0 ns), hold +0.045 ns, and about
        300 pins over their slew limit (worst ``u_contract1.u_macro/din0[15]``, 3.43 ns)
    * - detailed route
      - 0 violations after 12 passes, 1 h 40 min on 8 threads beside the base's ECO; 3.01 m of wire
