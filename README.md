@@ -18,45 +18,44 @@ the same floorplan.
 
 ## Targets and results
 
-Figures are from run 16 of the base revision unless a row says otherwise. Its stages up to detailed
-routing were built by `make gds` from a clean checkout of commit a2b862d, and their scripts,
-constraints, RTL and synthesis settings are unchanged through this landing: the later commits touch
-the ECO stages, the views target, make signoff, the final revision's flow and configuration,
-documents and the bench. No ECO run has finished yet (records 14 and 16), so the routed
-database was filled and streamed by hand and judged by a whole `signoff run` with a scratch copy of
-the configuration, and by the project's own checks run from their scripts. That run is not the
-flow's own `make signoff`, and runs/signoff.csv still holds run 13's figures. Timing at
-ss_100C_1v60 rests partly on the SRAMs' typical-only views, so every slack that crosses an SRAM arc
-is an estimate.
+Base figures are from `make signoff-base` at commit 3a5dbf2 (signoff run and own checks, recorded
+in runs/signoff.csv), which rebuilt nothing up to detailed routing: those stages' inputs have the
+content of run 16 (commit a2b862d, built by `make gds` from a clean checkout), and the final stage
+filled and streamed run 16's routed database. The ECO stage's run is not in it (record 16). Timing
+at ss_100C_1v60 rests partly on the SRAMs' typical-only views, so every slack that crosses an SRAM
+arc is an estimate.
 
-| target (the specification's) | result | run |
+| target (the specification's) | base | run |
 |---|---|---|
-| 75 MHz at ss, 1.60 V, 100 C, 0.4 ns setup uncertainty, 5% OCV | extracted, sign-off: WNS -0.697 ns, 147 of 14,141 endpoints, TNS -45.3 ns, from the slot count to the scheduler's write timeline (not met); the ECO's repair reached +0.008 ns on the same parasitics before its routing stopped | run 16 before its ECO |
-| hold at every corner, 50 ps uncertainty | extracted, sign-off: -0.058 ns at ff and -0.052 ns at tt on 49 and 17 scan data inputs (not met); the ECO's repair reached +0.051 ns | run 16 before its ECO |
+| 75 MHz at ss, 1.60 V, 100 C, 0.4 ns setup uncertainty, 5% OCV | WNS -0.697 ns, 147 of 14,141 endpoints, TNS -45.3 ns, from the slot count to the scheduler's write timeline (not met) | signoff slack, run 16 |
+| hold at every corner, 50 ps uncertainty | -0.058 ns at ff and -0.052 ns at tt on 49 and 17 scan data inputs (not met) | signoff slack, run 16 |
 | one departure and one arrival per slot (15.0 per us each) | 15.0 and 15.0 per us | signoff bench, workload run |
-| about 33,000 cells (FIFO depth 16..48) | 29,825 standard cells at FIFO depth 48 | synthesis of run 16 |
-| 46% utilization (final), about 43% (base), outline about 4:1 | 15.7% at placement in a 4,161.16 x 1,188.64 um core (3.50:1), die 5,038,420 um2 against the goal of 3,900,000 um2: not met (runs 14 and 15, finding R17) | run 16 |
-| core clock skew within 0.7 ns, port registers within 0.5 ns of the mean | extracted: 0.842 ns at ss (not met), 0.456 ns at tt, 0.286 ns at ff; port registers within 0.451 ns | `make clock-check` script, run 16 before its ECO |
-| clock-pin slew at tt within 150 ps | met on every register clock pin (the tree stage upsizes drivers over 130 ps at tt) | signoff clocks, run 16 |
-| static IR drop within 3% per rail, 3 mW per SRAM | 0.65% (11.8 mV) at 78.7 mW on the workload run, fed at the 40 met5 strap ends of each rail (estimate: the SRAMs' power is their Liberty's and the 3 mW each) | signoff ir, run 16 |
-| signals on met1 to met4, power on met4 with met5 straps | held by the floorplan check; routing check and LVS pass, DRC has no violation | signoff, run 16 |
-| slew, load and antennas on the routed wires | 230 pins over the 1.5 ns slew limit and 34 over their load at ss, 123 nets over the antenna rule (not met); the ECO stage repairs them but did not finish | signoff, run 16 before its ECO |
+| about 33,000 cells (FIFO depth 16..48) | 29,816 standard cells at FIFO depth 48 | signoff size, run 16 |
+| 46% utilization (final), about 43% (base), outline about 4:1 | 15.7% at placement in a 4,161.16 x 1,188.64 um core (3.50:1), die 5,038,420 um2 against the goal of 3,900,000 um2: not met (runs 14 and 15, finding R17) | floorplan check and signoff goals, run 16 |
+| core clock skew within 0.7 ns, port registers within 0.5 ns of the mean | 0.842 ns at ss (not met), 0.456 ns at tt, 0.286 ns at ff; port registers within 0.451 ns (sign-off's port check passes) | `make clock-check`, run 16 |
+| clock-pin slew at tt within 150 ps | met on every register clock pin | signoff clocks, run 16 |
+| static IR drop within 3% per rail, 3 mW per SRAM | 0.654% (11.8 mV) at 78.7 mW on the workload run, fed at the 40 met5 strap ends of each rail (estimate: the SRAMs' power is their Liberty's and the 3 mW each) | signoff ir, run 16 |
+| signals on met1 to met4, power on met4 with met5 straps | held by the floorplan check; DRC (236 rules), routing check and LVS pass | signoff, run 16 |
+| slew, load and antennas on the routed wires | 230 pins over the 1.5 ns slew limit and 34 over their load at ss, 123 nets over the antenna rule (not met) | signoff, run 16 |
 | pins: buffer manager north, uplink egress south, register port, scan and clocks west, none east | held by the floorplan check | run 16 |
 | testbench on RTL | 12 of 12 runs pass | signoff bench |
 | mutants (85% of 30, 70% of 20 in control logic) | 30 of 30 and 20 of 20 caught | signoff mutants |
 | coverage, 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff coverage |
 | gate-level runs | all 12 runs pass on the synthesized and the routed netlist, from three random starts and from all ones | signoff gatesim, run 16 |
-| netlist against the RTL | the rtl check passes (it failed on run 13, record 12) | signoff rtl, run 16 |
+| netlist against the RTL | the rtl check passes | signoff rtl, run 16 |
 | E path at most 80% of the period after placement | 88% into the scheduler's stage 3 (1.195 ns of slack) and 80% from it (not met) | run 16 |
-| scan: full scan, chains by location, flushed on the final netlist | 8 chains of 952 to 953 flops on core_clk and 78 on mgmt_clk; the flush passes on run 16's routed netlist | scan flush script |
-| no control output unknown after reset (four-state simulation) | 7 of 7 outputs known on run 16's routed netlist | reset check script |
+| scan: full scan, chains by location, flushed on the final netlist | 8 chains of 952 to 953 flops on core_clk and 78 on mgmt_clk; the flush passes | `make scan-flush`, run 16 |
+| no control output unknown after reset (four-state simulation) | 7 of 7 outputs known | `make reset-xcheck`, run 16 |
+| hand-off views | GDS, LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner, SDC per mode and pin file build; 59 of 59 checks | `make views`, run 16 |
 
 ## Status
 
-Nothing here is signed off: no run has given SIGNOFF PASS. The whole sign-off run of run 16's routed
-database before its ECO passes every check but slack, electrical, antenna and the die area goal,
-which stand in signoff/pending with their figures, together with the project's own misses
-(utilization, clock skew and the E path). The final revision has no layout yet.
+Nothing is signed off: no run has given SIGNOFF PASS. `make signoff-base` ends in SIGNOFF OPEN: every
+check passes but slack, electrical, antenna and the die area goal, which stand in signoff/pending
+with their figures. The project's own checks pass 11 of 12 on the base; the clock check fails at ss
+(0.842 ns), listed with the project's other misses (utilization and the E path). The final revision
+is routed in the base's outline and pins (run 19) and its sign-off is open (section "Final
+revision").
 
 RTL freeze: the base's RTL was frozen at commit a45f788. Two changes followed, each for a reason
 from a report: the registered correction candidate (run 13's setup misses) and synthesis without
@@ -73,54 +72,64 @@ Closed since run 13:
   floorplan check holds utilization to its target and lists the miss.
 - The parked-list burst is built by the bench (509 slots of delay at worst, never early) and the
   last surviving mutant is caught (30 of 30 and 20 of 20).
-- The hand-off views build from a routed database (`make views`, `make final-views`) and are
-  checked, with a bad-input test; on run 16's routed base before its ECO, 59 of 59 items pass.
+- The hand-off views build from each revision's routed database and are checked, with a bad-input
+  test: 59 of 59 on each.
 - The integration notes give what the chip top needs to place the block.
 
 Open:
-- The ECO stage: its repair round reaches +0.008 ns of setup and +0.051 ns of hold on sign-off's
-  parasitics, but every detailed routing on this block that keeps routed wires holds near 5,000
-  violations (record 16). The stage therefore routes every net again: the whole block routed clean
-  in 22 passes, and then a routing round for 211 antenna diodes held above 5,000 violations. The
-  stage now puts its diodes in at global route only; that run was still routing at this landing.
-  Until an ECO run lands, setup, hold, slew, load and antennas stand as the routed database before
-  the ECO left them.
+- The ECO stage. Its repair on extracted wires reached +0.008 ns of setup and +0.051 ns of hold
+  before routing, but every detailed routing that keeps routed wires on this block holds near
+  5,000 violations, so the stage routes every net again. Its last run (commit 4bbdea4) routed
+  clean in 4 h, and left setup at -1.526 ns, 804 slew and load misses and 102 antenna nets: the
+  6,007 diodes of its global route at a 50% margin went in after its repair and load the repaired
+  nets (record 16). The final stage therefore fills the routed database, and the ECO stays a target
+  (`make eco`) until it improves on it; its next form repairs slew and load with the diodes in
+  place, before detailed routing. The cause of the stall is not found.
 - Utilization and outline (design review, finding R17): 15.7% at placement in run 13's outline, and
   the die is 29% over its goal. Two new floorplans at the die bound overflowed at global route
   (runs 14 and 15), so the outline stands.
-- Clock skew at ss: 0.842 ns against 0.7 ns before the ECO's balancing of the extracted tree.
+- Clock skew at ss: 0.842 ns against 0.7 ns; the ECO's balancing of the extracted tree is in no
+  signed database.
 - The E path takes 88% of the period after placement against 80%: the 1.5 ns slew limit leaves weak
   drivers on the stage-2 adders, and placement repairs no setup. The final revision's tolerance
-  select lies on the same path (84% into stage 3 in its placement at the base's density, 92% at
-  0.45).
+  select lies on the same path (92% into stage 3 and 86% from it at its density of 0.45).
 - A parked list that finds the list queue full waits one more turn of the wheel, up to 576 slots
   past the starvation bound (509 measured), never early.
 - Every open item stands in signoff/pending with its figure.
 
 ## Final revision
 
+![Routed final revision](runs/final_layout.png)
+
 The catch-up is specified (plan, section "Final revision"; interface notes, section "Catch-up"),
 modelled (14 model cases), reviewed (design review, R24 to R30) and written as patches in eco/:
 `make final-sources` applies the RTL patch and the testbench patch to a copy in build/final/src.
-On that copy (patches of commit 5c599f7, unchanged since) `signoff run signoff/shaper_final.toml
---only lock,design,bench,mutants,coverage` passes: 12 of 12 runs, mutants 30 of 30 and 20 of 20,
-99.7% of lines and 98.7% of branches. Synthesis gives 33,205 cells (+11% on the base's 29,825).
+Its layout runs the base's stage scripts on the final netlist (`make final-droute` and so on) with
+the base's floorplan script, at a placement density of 0.45, through flow/stage_hook.tcl, which
+moves cells off the SRAMs and into the core before each legalization (record 17). Run 19 (commit
+b869d62) routed it in the base's outline; its final stage filled the routed database, since the
+ECO round did not fit in the session. The picture above is run 19 ([runs/final_congestion.png](runs/final_congestion.png)
+is its global router's usage map). Its sign-off (`signoff run signoff/shaper_final.toml --record`
+at commit 3a5dbf2) ended in SIGNOFF FAIL, since its misses were not yet listed; they now stand in
+signoff/pending, and a second run after listing them is in record 17.
 
 | target (the specification's) | final revision | run |
 |---|---|---|
-| about 36,000 cells at synthesis | 33,205 standard cells | final-synth, patches of commit 5c599f7 |
-| testbench, mutants, coverage | 12 of 12 runs; 30 of 30 and 20 of 20 mutants; 99.7% of lines, 98.7% of branches | signoff run --only lock,design,bench,mutants,coverage |
-| E path at most 80% of the period after placement | 84% into stage 3 and 79% from it at the base's density (run 17), 92% and 86% at 0.45 (run 18): not met | runs 17 and 18 |
-| 46% utilization in the base's outline, timing, layout checks | not reached: both layout runs stopped at global routing | runs 17 and 18 |
+| about 36,000 cells at synthesis | 33,196 standard cells | signoff size, run 19 |
+| testbench, mutants, coverage | every bench run passes (16 of 16 items, the base's runs and the catch-up runs); 30 of 30 and 20 of 20 mutants; 99.7% of lines, 98.7% of branches | signoff, run 19 |
+| the base's outline, pins, pin order and met5 grid | [frozen] 5 of 5 against the base's database | signoff frozen, run 19 |
+| 75 MHz at ss | WNS -4.349 ns, 358 of 14,852 endpoints, through three hold delay cells of the global-route stage (not met) | signoff slack, run 19 |
+| hold at every corner | met (+0.046 ns) | signoff slack, run 19 |
+| slew, load, antennas | 605 slew and 60 load misses at ss, 198 antenna nets (not met) | signoff, run 19 |
+| clock skew, port registers, clock-pin slew | 1.360 ns at ss (not met), 0.808 ns at tt (not met), 0.497 ns at ff; 53 port registers over 0.5 ns at ss; 565 clock pins over 150 ps at tt (not met) | `make clock-check` and signoff clocks, run 19 |
+| 46% utilization in the base's outline | 16.8% (not met, finding R17) | floorplan check, run 19 |
+| E path at most 80% of the period after placement | 92% into stage 3 and 86% from it (not met) | run 19 |
+| DRC, LVS, rtl, gate-level runs, IR drop | pass; IR drop 0.653% at 81.1 mW on the workload run (estimate, as for the base) | signoff, run 19 |
+| scan flush, reset check, views | 8 of 8 (seven chains of 1,004 flops and 78), 7 of 7, 59 of 59 | own checks, run 19 |
 
-Its layout runs the base's stages on the final netlist (`make final-droute` and so on) with the
-base's floorplan script, and signoff/shaper_final.toml holds the base's outline, pins, pin order
-and met5 grid in its [frozen] table. Neither layout run has reached detailed routing (runs 17 and
-18, record 15): at the base's placement density global routing overflowed above the state
-memories' pins and stopped in its antenna repair (GRT-0232), and at 0.45 the legalization after the
-slew repair could not place eight long-wire buffers (DPL-0036). The final revision's sign-off,
-views and release are therefore not done. A catch-up flow conforms on the line to its sustained
-contract with twice its tolerance (design review, R24), which the customer must confirm.
+The release is not done: neither revision signs off, and no commit is tagged v1.0. A catch-up
+flow conforms on the line to its sustained contract with twice its tolerance (design review,
+R24), which the customer must confirm.
 
 ## Building and testing
 
@@ -135,15 +144,15 @@ routing and the ECO), so that runs repeat.
 |---|---|
 | `make ci` | the CI run: model cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan to placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed point check, each with its bad-input test |
 | `make synth` | ORFS synthesis into build/synth/ |
-| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes |
+| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes; the final stage fills the routed database (`PNR_FINAL_INPUT=9_eco` takes the ECO's) |
 | `make views`, `views-check-bad` | the hand-off views of the base from its routed database into build/pnr/views/, with their check and its bad-input test |
 | `make floorplan-check` | the floorplan and scan check on the placed database |
 | `make power-sources-check`, `power-sources-update` | the IR feed points of signoff/shaper.toml against the grid database, and their rewrite |
 | `make clock-check` | the clock skew and port register check on the final (else the tree's) database |
 | `make scan-flush reset-xcheck` | the scan shift simulation through every chain and the four-state reset check |
-| `make picture` | runs/layout.png and runs/congestion.png |
-| `make signoff` | both revisions to GDS from a clean checkout, the project's own checks (scan flush, reset check, clock check, floorplan and scan check, IR feed points, views), each with its bad-input test, on each revision's final netlist and database, and the whole sign-off run of each with `--record` |
-| `make final-sources`, `final-synth`, `final-place` ... `final-gds`, `final-views` | the final revision's patched copy, its synthesis, its layout stages into build/final/pnr/ and its views |
+| `make picture`, `final-picture` | runs/layout.png and runs/congestion.png, and the final revision's runs/final_layout.png and runs/final_congestion.png |
+| `make signoff` | both revisions to GDS from a clean checkout, the project's own checks (scan flush, reset check, clock check, floorplan and scan check, IR feed points, views), each with its bad-input test, on each revision's final netlist and database, and the whole sign-off run of each with `--record`; `make signoff-base` and `signoff-final` do one revision, `make own-checks-base` and `own-checks-final` only its own checks |
+| `make final-sources`, `final-synth`, `final-place` ... `final-gds`, `final-views` | the final revision's patched copy, its synthesis, its layout stages into build/final/pnr/ (run through flow/stage_hook.tcl) and its views |
 
 The test command that CI calls is `bash .ci/run`, which runs `make ci`.
 
