@@ -8,8 +8,10 @@ to met4 and power through met5 straps that continue the chip's own straps. The b
 revision share the outline, the pins and the met5 straps, so the chip top places the block once for
 both. What is seen at the ports is specified in the interface notes (Savaii-SHP shaper interface).
 
-Figures marked "run 16 before its ECO" come from the routed base of run 16 as it stood before its
-ECO stage (Runs, record 14). The release run's figures will replace them.
+Figures marked "run 16" come from the routed base of run 16 (Runs, record 14), the database that
+``make signoff-base`` fills, streams and signs off; the ECO stage's run is not in it (Runs, record
+16). The final revision's figures are from run 19 (Runs, record 17). The release run's figures
+will replace them.
 
 
 Size and orientation
@@ -191,7 +193,7 @@ add, so the chip plans its own share on top of the block's.
      - sign-off configuration
    * - worst static drop
      - 0.654% (11.8 mV) at 78.7 mW on the workload run
-     - run 16 before its ECO
+     - run 16
 
 The drop is an estimate, because the SRAMs' power is their typical Liberty power plus the 3 mW each.
 
@@ -206,7 +208,7 @@ clocks are asynchronous.
 
 The Liberty views give the insertion delay from each clock pin to the block's registers, at the
 earliest and the latest register, for the rising edge. The falling edge differs by up to 0.12 ns.
-The figures are from the views of run 16 before its ECO.
+The figures are from the views of run 16.
 
 .. list-table:: Insertion delay in the Liberty views (ns)
    :header-rows: 1
@@ -238,7 +240,7 @@ offset of the port registers (those on the buffer manager and uplink egress path
 arrival. It times from a sky130_fd_sc_hd__buf_4 at the port, as the SDC sets, so its arrivals lie
 0.21 ns (ss), 0.11 ns (tt) and 0.07 ns (ff) later than the Liberty's, which count from the pin.
 
-.. list-table:: ``core_clk`` arrivals in the clock check, run 16 before its ECO (ns)
+.. list-table:: ``core_clk`` arrivals in the clock check, run 16 (ns)
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -294,7 +296,7 @@ Every flop is a scan flop. The chains are stitched by location after global plac
 ``core_clk`` flops are cut into seven bands by height, chain 0 the southernmost, and each chain runs
 east along the upper half of its band and back west along the lower half, so both of its ends lie
 near the west pins. No chain mixes the two clocks. The flop counts are from the scan flush of run
-16 before its ECO.
+16; the final revision's seven ``core_clk`` chains hold 1,004 flops each (run 19).
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +373,7 @@ Both SDC files source /opt/signoff/sdc.tcl, a file of Tcl procedures installed w
 tool and not part of the views. Its ``at_mean_arrival`` gives each port delay a reference pin,
 which is the register clock pin nearest the mean clock arrival over the block's registers at every
 corner. The delays are therefore set relative to the layout's mean clock arrival (see `Clocks`_),
-and the port registers lie within 0.451 ns of it (run 16 before its ECO). The Liberty models need
+and the port registers lie within 0.451 ns of it (run 16). The Liberty models need
 neither that file nor the SDC, because their arcs include the block's clock tree. For flat timing
 with the netlist and SPEF, the top must source that file, or set each reference from the mean
 arrivals in `Clocks`_.
@@ -383,8 +385,8 @@ Hand-off views
 ``make views`` writes the base's views into build/pnr/views, and ``make final-views`` writes the
 final revision's into build/final/pnr/views. Both take the revision's routed database and GDS and
 end with a check of the whole set. The corners are ss_100C_1v60 (ss), tt_025C_1v80 (tt) and
-ff_n40C_1v95 (ff). The figures in these notes were read from the views of run 16 before its ECO.
-The final revision's views have not been written yet.
+ff_n40C_1v95 (ff). The figures in these notes were read from the views of run 16. The final
+revision's views of run 19 build and pass the same check (59 of 59).
 
 .. list-table::
    :header-rows: 1
@@ -422,8 +424,8 @@ The final revision's views have not been written yet.
 Open items
 ==========
 
-The sign-off of the base lists these misses with their figures (signoff/pending). The last row
-concerns the views alone.
+The sign-off of each revision lists these misses with their figures (signoff/pending). The row on
+antenna areas concerns the views alone.
 
 .. list-table::
    :header-rows: 1
@@ -434,20 +436,20 @@ concerns the views alone.
      - run
    * - setup and hold
      - setup -0.697 ns at ss (147 of 14,141 endpoints, TNS -45.3 ns), hold -0.058 ns at ff and
-       -0.052 ns at tt on scan data inputs. The ECO's repair reached +0.008 and +0.051 ns before its
-       detailed routing stopped (DRT-1231).
-     - run 16 before its ECO
+       -0.052 ns at tt on scan data inputs. The ECO stage's run routed every net but left setup at
+       -1.526 ns, so it is not used.
+     - run 16
    * - slew and load
      - 230 pins over the 1.5 ns slew limit at ss (worst 1.83 ns), 34 over their load limit (worst
        235 fF against 199 fF)
-     - run 16 before its ECO
+     - run 16
    * - antennas
      - 123 nets over the antenna rule (worst ratio 1,417 on met3, limit 400)
-     - run 16 before its ECO
+     - run 16
    * - clock skew
      - 0.842 ns at ss against 0.7 ns (0.456 ns at tt, 0.286 ns at ff), port registers within
        0.451 ns
-     - run 16 before its ECO
+     - run 16
    * - die area
      - 5,038,420 um2 against at most 3,900,000 um2 (design review, finding R17)
      - run 16
@@ -460,4 +462,9 @@ concerns the views alone.
      - run 16 after placement
    * - antenna areas in the abstract
      - none on the signal pins of shaper.lef
-     - views of run 16 before its ECO
+     - views of run 16
+   * - final revision
+     - setup -4.349 ns at ss, hold met; 605 slew and 60 load misses at ss; 198 antenna nets; clock
+       skew 1.360 ns at ss with 53 port registers over 0.5 ns; the same outline, pins and met5
+       straps as the base ([frozen] passes)
+     - run 19

@@ -110,14 +110,14 @@ moves cells off the SRAMs and into the core before each legalization (record 17)
 b869d62) routed it in the base's outline; its final stage filled the routed database, since the
 ECO round did not fit in the session. The picture above is run 19 ([runs/final_congestion.png](runs/final_congestion.png)
 is its global router's usage map). Its sign-off (`signoff run signoff/shaper_final.toml --record`
-at commit 3a5dbf2) ended in SIGNOFF FAIL, since its misses were not yet listed; they now stand in
+at commit 903a04e) ended in SIGNOFF FAIL, since its misses were not yet listed; they now stand in
 signoff/pending, and a second run after listing them is in record 17.
 
 | target (the specification's) | final revision | run |
 |---|---|---|
 | about 36,000 cells at synthesis | 33,196 standard cells | signoff size, run 19 |
 | testbench, mutants, coverage | every bench run passes (16 of 16 items, the base's runs and the catch-up runs); 30 of 30 and 20 of 20 mutants; 99.7% of lines, 98.7% of branches | signoff, run 19 |
-| the base's outline, pins, pin order and met5 grid | [frozen] 5 of 5 against the base's database | signoff frozen, run 19 |
+| the base's outline, pins, pin order and met5 grid | [frozen] 5 of 5 against run 16's filled routed database | signoff frozen, run 19 |
 | 75 MHz at ss | WNS -4.349 ns, 358 of 14,852 endpoints, through three hold delay cells of the global-route stage (not met) | signoff slack, run 19 |
 | hold at every corner | met (+0.046 ns) | signoff slack, run 19 |
 | slew, load, antennas | 605 slew and 60 load misses at ss, 198 antenna nets (not met) | signoff, run 19 |
