@@ -994,3 +994,41 @@ skew at ss (0.808 ns at tt, 0.497 ns at ff) against 0.7 ns, from 5.660 ns at
 ``u_ingress.g_entry[40].entry[15]`` to 7.020 ns at ``u_state_a.u_macro/clk0``, and one port register
 0.700 ns after the mean at ss against 0.5 ns. The base's ECO stage balances the extracted tree's
 leaves; the final revision has not had that stage.
+
+18 Sign-off of both revisions by make
+-------------------------------------
+
+``make signoff`` is now ``make signoff-base`` and ``make signoff-final``, each the revision's GDS,
+its own checks into build/own-checks-REVISION.txt and its whole sign-off run with ``--record``.
+``make signoff-base`` ran at commit 3a5dbf2 in a checkout whose stage databases up to detailed
+routing had run 16's inputs (each stage reported "inputs unchanged"); the final stage filled
+and streamed run 16's routed database. Its run, from the command's log::
+
+    OPEN  antenna      0 of 1 items passed, 406 s
+    OPEN  electrical   15 of 19 items passed, 644 s
+    OPEN  slack        40 of 45 items passed, 644 s
+    PASS  clocks       16 of 16 items passed, 926 s
+    PASS  ir           2 of 2 items passed, 981 s
+    PASS  rtl          7 of 7 items passed, 1037 s
+    PASS  lvs          11 of 11 items passed, 1097 s
+    PASS  drc          3 of 3 items passed, 2066 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    own checks, base: 11 passed, 1 failed
+    SIGNOFF OPEN shaper (not signed off): 25 passed; open: antenna, slack, electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The own check that fails is the clock check (0.842 ns of skew at ss against 0.7 ns). The figures
+equal those of the scratch sign-off of run 16 in record 14, as the database is the same.
+
+The final revision's run 19 was signed off by ``signoff run signoff/shaper_final.toml --record`` at
+commit 903a04e, after its own checks (``make own-checks-final PNR_FINAL_INPUT=9_droute``, 11
+passed, the clock check failed)::
+
+    PASS  frozen       5 of 5 items passed, 337 s
+    FAIL  electrical   9 of 19 items passed, 1180 s
+    FAIL  slack        44 of 45 items passed, 1181 s
+    FAIL  antenna      0 of 1 items passed, 1194 s
+    FAIL  clocks       13 of 16 items passed, 1620 s
+    PASS  lvs          11 of 11 items passed, 1719 s
+    SIGNOFF FAIL shaper_final (not signed off): 25 passed; failed: antenna, slack, clocks, electrical, goals; not applicable: rebuilt, levels, faults, record
+
+Its misses were then listed in signoff/pending with their figures, and the run was repeated.

@@ -10,7 +10,7 @@ constant-rate catch-up.
 
 ![Routed base revision](runs/layout.png)
 
-The picture is the routed base revision (run 16 in [runs/](runs/runs.rst), before its ECO):
+The picture is the routed base revision (run 16 in [runs/](runs/runs.rst), the database that `make signoff-base` signs off):
 contract 0..2 and the queue in the north row, state A, state B, the wheel and the two link memories
 in the south row, the scheduler and queue logic in the channel between them.
 [runs/congestion.png](runs/congestion.png) is the global router's usage map of run 13, which has
