@@ -1031,4 +1031,14 @@ passed, the clock check failed)::
     PASS  lvs          11 of 11 items passed, 1719 s
     SIGNOFF FAIL shaper_final (not signed off): 25 passed; failed: antenna, slack, clocks, electrical, goals; not applicable: rebuilt, levels, faults, record
 
-Its misses were then listed in signoff/pending with their figures, and the run was repeated.
+Its misses were then listed in signoff/pending with their figures, and the run was repeated at
+commit fa9a160 with the final revision's pending rows that commit 75ba5d5 holds, and gave the same
+figures (the [frozen] check again against run 16's routed database as
+filled by hand for record 14)::
+
+    PASS  frozen       5 of 5 items passed, 299 s
+    OPEN  clocks       13 of 16 items passed, 2188 s
+    SIGNOFF OPEN shaper_final (not signed off): 25 passed; open: antenna, slack, clocks, electrical, goals; not applicable: rebuilt, levels, faults, record
+
+runs/signoff.csv holds the figures of ``make signoff-base`` (rows ``shaper``) and of the final
+revision's second run (rows ``shaper_final``).

@@ -110,8 +110,9 @@ moves cells off the SRAMs and into the core before each legalization (record 17)
 b869d62) routed it in the base's outline; its final stage filled the routed database, since the
 ECO round did not fit in the session. The picture above is run 19 ([runs/final_congestion.png](runs/final_congestion.png)
 is its global router's usage map). Its sign-off (`signoff run signoff/shaper_final.toml --record`
-at commit 903a04e) ended in SIGNOFF FAIL, since its misses were not yet listed; they now stand in
-signoff/pending, and a second run after listing them is in record 17.
+at commit 903a04e) ended in SIGNOFF FAIL, since its misses were not yet listed; with them in
+signoff/pending (commit 75ba5d5), the second run ends in SIGNOFF OPEN with the same figures: open
+are slack, electrical, antenna, clocks and the die area goal (record 18).
 
 | target (the specification's) | final revision | run |
 |---|---|---|
