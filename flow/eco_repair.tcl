@@ -1,7 +1,8 @@
 # ECO REPAIR
-# The repair round on the extracted routed wires: clock leaves, slew and load, setup and hold.
-# Its database keeps the old wires of every unchanged net; flow/eco.tcl routes the rest.
-read_db $::env(PNR_DIR)/9_droute.odb
+# One repair round on the extracted wires of a routed database (PNR_ECO_INPUT): clock drivers, slew
+# and load, setup and hold. Only new and resized cells move. The database keeps the wires of every
+# unchanged net; flow/eco.tcl routes the rest in detail, along the guides written here.
+read_db $::env(PNR_DIR)/$::env(PNR_ECO_INPUT).odb
 source flow/common.tcl
 source flow/extract.tcl
 source flow/clock_balance.tcl
@@ -9,12 +10,13 @@ set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
-set_thread_count $::env(PNR_ROUTE_THREADS)
 
 set block [ord::get_db_block]
+set stage $::env(PNR_ECO_STAGE)
 set reports $::env(PNR_DIR)/reports
-set parasitics $::env(PNR_DIR)/eco_parasitics
+set parasitics $::env(PNR_DIR)/${stage}_parasitics
 file mkdir $reports
 
 source flow/eco_report.tcl
@@ -37,12 +39,13 @@ proc net_pins {} {
 }
 
 # ROUTED TIMING
-extract_corners $::env(PNR_DIR)/9_droute.odb $parasitics/before
-report_timing_state before
+extract_corners $::env(PNR_DIR)/$::env(PNR_ECO_INPUT).odb $parasitics/before
+report_timing_state ${stage}_before
 
 # REPAIR ROUND
-# Only new and resized cells move: every other cell is locked through the legalization. The wires of
-# each net whose pins changed or moved are taken out and routed again.
+# Every placed cell is locked through the legalization, so that only new and resized cells move;
+# a cell that moves under the routed wires of unchanged nets gives the detailed router shorts
+# that it must clear by ripping those nets up.
 set before [net_pins]
 set masters {}
 set locked {}
@@ -54,28 +57,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CLOCK LEAVES
-# The early leaves of the routed tree are delayed toward the latest sinks on the extracted wires,
-# and leaf drivers whose sinks see more than 140 ps at the typical corner are upsized. The sizing
-# comes second, because the timer's pins of a swapped cell do not map back to the database until
-# the next placement. The tree stage's balancing buffers keep their names, so the new ones are
-# numbered on from the highest of them.
-set ::clock_balance_buffers 0
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_balance_([0-9]+)$} [$inst getName] -> number]} {
-    set ::clock_balance_buffers [expr {max($::clock_balance_buffers, $number)}]
-  }
-}
-balance_clock_leaves 0.6 0.25
+# CLOCK DRIVERS
+# Leaf drivers whose sinks see more than 140 ps of slew at the typical corner are upsized. The leaf
+# balancing of the tree stage is not repeated here: on the final revision's routed database it put
+# 975 buffers on 548 leaf nets, more new wiring than a round that keeps the routed wires can carry.
 size_slow_clock_drivers typical 0.14
 
 # DATA
+# The new cells' nets have no extracted parasitics until the next round (EST-0027), so a second
+# round on the routed result follows (flow/pnr.mk).
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 2000
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+repair_timing -hold -hold_margin 0.05
+report_timing_state ${stage}_repaired
 
-# Run 16's first round unlocked every cell here, and the legalization moved enough of them to leave
-# 1,551 nets to route again and a flop's reset pin without an access point (DRT-1231).
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "LOCKED"
@@ -104,4 +99,25 @@ dict for {name pins} $after {
   }
 }
 puts "ECO: $changed nets to route again"
-write_db $::env(PNR_DIR)/9_eco_repair.odb
+write_db $::env(PNR_DIR)/${stage}_repair.odb
+
+# GUIDES
+# Global routing in incremental mode on a routed database counts no demand of the routed wires
+# (1.6% of the resources in use, against 17.1% for the whole block), so the changed nets' guides
+# ran through full regions and the detailed routing began at 19,201 violations (runs, record 18).
+# The guides therefore come from a global route of every net on this session's copy, from which
+# the wires are taken out after the database above is written; the detailed router keeps the routed
+# wires of the database and routes the changed nets along these guides.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.05
+global_route -verbose -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $reports/${stage}_congestion.rpt
+write_guides $::env(PNR_DIR)/${stage}_repair.guide

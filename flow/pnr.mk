@@ -25,6 +25,8 @@ PNR_GROUTE_ODB = $(PNR_DIR)/8_groute.odb
 PNR_DROUTE_ODB = $(PNR_DIR)/9_droute.odb
 PNR_ECO_REPAIR_ODB = $(PNR_DIR)/9_eco_repair.odb
 PNR_ECO_ODB = $(PNR_DIR)/9_eco.odb
+PNR_ECO2_REPAIR_ODB = $(PNR_DIR)/9_eco2_repair.odb
+PNR_ECO2_ODB = $(PNR_DIR)/9_eco2.odb
 PNR_FINAL_ODB = $(PNR_DIR)/final.odb
 PNR_FINAL_GDS = $(PNR_DIR)/final.gds
 
@@ -41,16 +43,16 @@ PNR_STAGE_HOOK ?=
 
 # A stage runs again only when the content of its inputs or the settings change, whatever
 # their dates: the hash of both is kept beside the stage's database.
-# $(call pnr_stage,stage,script)
+# $(call pnr_stage,stage,script[,stage environment])
 define pnr_stage
 	@mkdir -p $(PNR_DIR)/logs
-	@hash=$$( { cat $(filter-out pnr-force,$^) $(PNR_STAGE_HOOK); echo '$(PNR_SETTINGS)'; } | sha256sum | cut -d' ' -f1); \
+	@hash=$$( { cat $(filter-out pnr-force,$^) $(PNR_STAGE_HOOK); echo '$(PNR_SETTINGS)'; $(if $(3),echo '$(3)';) } | sha256sum | cut -d' ' -f1); \
 	if [ -f $@ ] && [ "$$hash" = "$$(cat $(PNR_DIR)/$(1).stamp 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $(PNR_DIR)/$(1).stamp; \
 	  echo "$(1): openroad $(2), log in $(PNR_DIR)/logs/$(1).log"; \
-	  if ! $(PNR_ENV) PNR_STAGE_SCRIPT=$(2) openroad -no_init -exit $(or $(PNR_STAGE_HOOK),$(2)) \
+	  if ! $(PNR_ENV) $(3) PNR_STAGE_SCRIPT=$(2) openroad -no_init -exit $(or $(PNR_STAGE_HOOK),$(2)) \
 	    > $(PNR_DIR)/logs/$(1).log 2>&1; then \
 	    tail -n 30 $(PNR_DIR)/logs/$(1).log; exit 1; \
 	  fi; \
@@ -58,7 +60,7 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco final gds floorplan-check floorplan-check-bad \
+.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco eco2-repair eco2 final gds floorplan-check floorplan-check-bad \
   clock-check clock-check-bad
 
 $(PNR_FLOORPLAN_ODB): flow/floorplan.tcl flow/common.tcl $(PNR_NETLIST) $(PNR_MACRO_VIEWS) pnr-force
@@ -82,21 +84,26 @@ $(PNR_GROUTE_ODB): flow/groute.tcl flow/common.tcl $(PNR_CTS_ODB) $(PNR_SDC) pnr
 $(PNR_DROUTE_ODB): flow/droute.tcl flow/common.tcl $(PNR_GROUTE_ODB) pnr-force
 	$(call pnr_stage,9_droute,flow/droute.tcl)
 
-# The repair round on the extracted routed wires, then the routing of what it changed, with its
-# own antenna repair.
-$(PNR_ECO_REPAIR_ODB): flow/eco_repair.tcl flow/eco_report.tcl flow/extract.tcl flow/extract_spef.tcl \
-  flow/clock_balance.tcl flow/common.tcl $(PNR_DROUTE_ODB) $(PNR_SDC) pnr-force
-	$(call pnr_stage,9_eco_repair,flow/eco_repair.tcl)
+# ECO ROUNDS
+# Each round repairs on the extracted wires of the routed database before it (flow/eco_repair.tcl),
+# then routes the changed nets in detail among the kept wires, with a diode round after routing
+# (flow/eco.tcl). The second round repairs what the first one's new wires and the parasitics of its
+# new cells left.
+ECO_SCRIPTS = flow/eco_report.tcl flow/extract.tcl flow/extract_spef.tcl flow/common.tcl $(PNR_SDC)
 
-$(PNR_ECO_ODB): flow/eco.tcl flow/eco_report.tcl flow/extract.tcl flow/extract_spef.tcl flow/common.tcl \
-  $(PNR_ECO_REPAIR_ODB) $(PNR_GROUTE_ODB) $(PNR_SDC) pnr-force
-	$(call pnr_stage,9_eco,flow/eco.tcl)
+$(PNR_ECO_REPAIR_ODB): flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_DROUTE_ODB) pnr-force
+	$(call pnr_stage,9_eco_repair,flow/eco_repair.tcl,PNR_ECO_INPUT=9_droute PNR_ECO_STAGE=9_eco)
 
-# PNR_FINAL_INPUT names the stage whose database the final stage fills. It is detailed routing's:
-# the ECO stage (make eco, PNR_FINAL_INPUT=9_eco) routed run 16 clean but left it worse than before,
-# setup -1.526 ns against -0.697 ns and 804 pins over a slew or load limit against 264, since the
-# diodes of its global route at a 50% margin load nets that its repair had already sized (runs,
-# record 16). It stays a target until it improves on the routed database.
+$(PNR_ECO_ODB): flow/eco.tcl $(ECO_SCRIPTS) $(PNR_ECO_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco,flow/eco.tcl,PNR_ECO_STAGE=9_eco)
+
+$(PNR_ECO2_REPAIR_ODB): flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO_ODB) pnr-force
+	$(call pnr_stage,9_eco2_repair,flow/eco_repair.tcl,PNR_ECO_INPUT=9_eco PNR_ECO_STAGE=9_eco2)
+
+$(PNR_ECO2_ODB): flow/eco.tcl $(ECO_SCRIPTS) $(PNR_ECO2_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco2,flow/eco.tcl,PNR_ECO_STAGE=9_eco2)
+
+# PNR_FINAL_INPUT names the stage whose database the final stage fills.
 PNR_FINAL_INPUT ?= 9_droute
 $(PNR_FINAL_ODB): flow/final.tcl flow/common.tcl $(PNR_DIR)/$(PNR_FINAL_INPUT).odb pnr-force
 	$(call pnr_stage,final,flow/final.tcl)
@@ -129,6 +136,8 @@ groute: $(PNR_GROUTE_ODB)
 droute: $(PNR_DROUTE_ODB)
 eco-repair: $(PNR_ECO_REPAIR_ODB)
 eco: $(PNR_ECO_ODB)
+eco2-repair: $(PNR_ECO2_REPAIR_ODB)
+eco2: $(PNR_ECO2_ODB)
 final: $(PNR_FINAL_ODB)
 gds: $(PNR_FINAL_GDS)
 
