@@ -9,9 +9,11 @@ revision share the outline, the pins and the met5 straps, so the chip top places
 both. What is seen at the ports is specified in the interface notes (Savaii-SHP shaper interface).
 
 Figures marked "run 16" come from the routed base of run 16 (Runs, record 14), the database that
-``make signoff-base`` fills, streams and signs off; the ECO stage's run is not in it (Runs, record
-16). The final revision's figures are from run 19 (Runs, record 17). The release run's figures
-will replace them.
+``make signoff-base`` fills, streams and signs off; the ECO rounds' runs are not in it (Runs,
+records 16 and 19). The final revision's figures are from run 19 (Runs, record 17), before its ECO
+round: the database that ``make signoff-final`` now signs off is that round's (Runs, record 19),
+with the same outline, pins and grid, and its insertion delays, port arrivals and timing views have
+not been carried into these notes yet. The release run's figures will replace them.
 
 
 Size and orientation
@@ -436,8 +438,8 @@ antenna areas concerns the views alone.
      - run
    * - setup and hold
      - setup -0.697 ns at ss (147 of 14,141 endpoints, TNS -45.3 ns), hold -0.058 ns at ff and
-       -0.052 ns at tt on scan data inputs. The ECO stage's run routed every net but left setup at
-       -1.526 ns, so it is not used.
+       -0.052 ns at tt on scan data inputs. The ECO rounds routed every net again but left setup at
+       -1.526 ns and -1.509 ns, so they are not used.
      - run 16
    * - slew and load
      - 230 pins over the 1.5 ns slew limit at ss (worst 1.83 ns), 34 over their load limit (worst
@@ -464,7 +466,7 @@ antenna areas concerns the views alone.
      - none on the signal pins of shaper.lef
      - views of run 16
    * - final revision
-     - setup -4.349 ns at ss, hold met; 605 slew and 60 load misses at ss; 198 antenna nets; clock
-       skew 1.360 ns at ss with 53 port registers over 0.5 ns; the same outline, pins and met5
-       straps as the base ([frozen] passes)
-     - run 19
+     - setup -1.784 ns at ss (40 endpoints), hold met; 306 slew and 26 load misses at ss; 423
+       antenna nets; clock skew 1.414 ns at ss with 81 port registers over 0.5 ns; the same outline,
+       pins and met5 straps as the base ([frozen] passes)
+     - ECO round of run 19 (Runs, record 19)

@@ -21,7 +21,7 @@ the same floorplan.
 Base figures are from `make signoff-base` at commit 3a5dbf2 (signoff run and own checks, recorded
 in runs/signoff.csv), which rebuilt nothing up to detailed routing: those stages' inputs have the
 content of run 16 (commit a2b862d, built by `make gds` from a clean checkout), and the final stage
-filled and streamed run 16's routed database. The ECO stage's run is not in it (record 16). Timing
+filled and streamed run 16's routed database. The ECO rounds' runs are not in it: each left setup worse on the base (records 16 and 19). Timing
 at ss_100C_1v60 rests partly on the SRAMs' typical-only views, so every slack that crosses an SRAM
 arc is an estimate.
 
@@ -54,8 +54,8 @@ Nothing is signed off: no run has given SIGNOFF PASS. `make signoff-base` ends i
 check passes but slack, electrical, antenna and the die area goal, which stand in signoff/pending
 with their figures. The project's own checks pass 11 of 12 on the base; the clock check fails at ss
 (0.842 ns), listed with the project's other misses (utilization and the E path). The final revision
-is routed in the base's outline and pins (run 19) and its sign-off is open (section "Final
-revision").
+is routed in the base's outline and pins (run 19 and its ECO round) and its sign-off is open
+(section "Final revision").
 
 RTL freeze: the base's RTL was frozen at commit a45f788. Two changes followed, each for a reason
 from a report: the registered correction candidate (run 13's setup misses) and synthesis without
@@ -77,14 +77,15 @@ Closed since run 13:
 - The integration notes give what the chip top needs to place the block.
 
 Open:
-- The ECO stage. Its repair on extracted wires reached +0.008 ns of setup and +0.051 ns of hold
-  before routing, but every detailed routing that keeps routed wires on this block holds near
-  5,000 violations, so the stage routes every net again. Its last run (commit 4bbdea4) routed
-  clean in 4 h, and left setup at -1.526 ns, 804 slew and load misses and 102 antenna nets: the
-  6,007 diodes of its global route at a 50% margin went in after its repair and load the repaired
-  nets (record 16). The final stage therefore fills the routed database, and the ECO stays a target
-  (`make eco`) until it improves on it; its next form repairs slew and load with the diodes in
-  place, before detailed routing. The cause of the stall is not found.
+- The ECO rounds (`make eco`, `eco2`; records 16 and 19). A round repairs on the extracted routed
+  wires (on run 16: setup -0.697 to +0.008 ns, hold -0.058 to +0.052 ns, 271 to 11 pins over a
+  limit), then has to route the changed nets. Routing only them among the kept wires does not
+  converge on this block (9,000 to 10,000 violations held on both revisions), so the round routes
+  every net again along guides from its own global route, and the new routes undo part of the
+  repair. On the base that left setup at -1.509 ns (hold +0.035 ns, 100 pins over a limit, 333
+  antenna nets), worse than run 16, so the base still signs off run 16's routed database. On the
+  final revision it took setup from -4.349 to -1.784 ns, so the final revision signs off its ECO
+  database. The cause of the stall of routing among kept wires is not found.
 - Utilization and outline (design review, finding R17): 15.7% at placement in run 13's outline, and
   the die is 29% over its goal. Two new floorplans at the die bound overflowed at global route
   (runs 14 and 15), so the outline stands.
@@ -107,26 +108,26 @@ modelled (14 model cases), reviewed (design review, R24 to R30) and written as p
 Its layout runs the base's stage scripts on the final netlist (`make final-droute` and so on) with
 the base's floorplan script, at a placement density of 0.45, through flow/stage_hook.tcl, which
 moves cells off the SRAMs and into the core before each legalization (record 17). Run 19 (commit
-b869d62) routed it in the base's outline; its final stage filled the routed database, since the
-ECO round did not fit in the session. The picture above is run 19 ([runs/final_congestion.png](runs/final_congestion.png)
-is its global router's usage map). Its sign-off (`signoff run signoff/shaper_final.toml --record`
-at commit 903a04e) ended in SIGNOFF FAIL, since its misses were not yet listed; with them in
-signoff/pending (commit 75ba5d5), the second run ends in SIGNOFF OPEN with the same figures: open
-are slack, electrical, antenna, clocks and the die area goal (record 18).
+b869d62) routed it in the base's outline. Its ECO round (`make final-eco` at commit 91e0c2a)
+repaired on run 19's extracted wires and routed every net again, and the final stage fills that
+database (record 19). The picture above is run 19 before the ECO round
+([runs/final_congestion.png](runs/final_congestion.png) is its global router's usage map). Its
+sign-off (`make signoff-final` at commit 91e0c2a, the figures below) ends in SIGNOFF OPEN: open are
+slack, electrical, antenna, clocks and the die area goal, each listed in signoff/pending.
 
 | target (the specification's) | final revision | run |
 |---|---|---|
-| about 36,000 cells at synthesis | 33,196 standard cells | signoff size, run 19 |
-| testbench, mutants, coverage | every bench run passes (16 of 16 items, the base's runs and the catch-up runs); 30 of 30 and 20 of 20 mutants; 99.7% of lines, 98.7% of branches | signoff, run 19 |
-| the base's outline, pins, pin order and met5 grid | [frozen] 5 of 5 against run 16's filled routed database | signoff frozen, run 19 |
-| 75 MHz at ss | WNS -4.349 ns, 358 of 14,852 endpoints, through three hold delay cells of the global-route stage (not met) | signoff slack, run 19 |
-| hold at every corner | met (+0.046 ns) | signoff slack, run 19 |
-| slew, load, antennas | 605 slew and 60 load misses at ss, 198 antenna nets (not met) | signoff, run 19 |
-| clock skew, port registers, clock-pin slew | 1.360 ns at ss (not met), 0.808 ns at tt (not met), 0.497 ns at ff; 53 port registers over 0.5 ns at ss; 565 clock pins over 150 ps at tt (not met) | `make clock-check` and signoff clocks, run 19 |
+| about 36,000 cells at synthesis | 33,196 standard cells | signoff size, commit 91e0c2a |
+| testbench, mutants, coverage | every bench run passes (16 of 16 items, the base's runs and the catch-up runs); 30 of 30 and 20 of 20 mutants; 99.7% of lines, 98.7% of branches | signoff, commit 91e0c2a |
+| the base's outline, pins, pin order and met5 grid | [frozen] 5 of 5 against the base's filled routed database (run 16) | signoff frozen, commit 91e0c2a |
+| 75 MHz at ss | WNS -1.784 ns, 40 of 14,852 endpoints, TNS -12.19 ns, into `u_state_a.u_macro/din0[24]` through a `buf_2` driving 0.391 pF of a route that the ECO's routing lengthened (not met; run 19 before the ECO round: -4.349 ns) | signoff slack, ECO round of run 19 |
+| hold at every corner | met (+0.059 ns) | signoff slack, ECO round of run 19 |
+| slew, load, antennas | 306 slew and 26 load misses at ss, 423 antenna nets (not met; run 19: 605, 60 and 198) | signoff, ECO round of run 19 |
+| clock skew, port registers, clock-pin slew | 1.414 ns at ss (not met), 0.826 ns at tt (not met), 0.508 ns at ff; 81 of 1,126 port registers over 0.5 ns from the mean at ss (worst 0.835 ns); 573 clock pins over 150 ps at tt (worst 236 ps) (not met) | `make clock-check` and signoff clocks, ECO round of run 19 |
 | 46% utilization in the base's outline | 16.8% (not met, finding R17) | floorplan check, run 19 |
 | E path at most 80% of the period after placement | 92% into stage 3 and 86% from it (not met) | run 19 |
-| DRC, LVS, rtl, gate-level runs, IR drop | pass; IR drop 0.653% at 81.1 mW on the workload run (estimate, as for the base) | signoff, run 19 |
-| scan flush, reset check, views | 8 of 8 (seven chains of 1,004 flops and 78), 7 of 7, 59 of 59 | own checks, run 19 |
+| DRC, LVS, rtl, gate-level runs, IR drop | pass; IR drop 0.656% (VDD) and 0.639% (VSS) at 81.3 mW on the workload run (estimate, as for the base) | signoff, ECO round of run 19 |
+| scan flush, reset check, views | 8 of 8 (seven chains of 1,004 flops and 78), 7 of 7, 59 of 59 | own checks, ECO round of run 19 |
 
 The release is not done: neither revision signs off, and no commit is tagged v1.0. A catch-up
 flow conforms on the line to its sustained contract with twice its tolerance (design review,
@@ -145,7 +146,7 @@ routing and the ECO), so that runs repeat.
 |---|---|
 | `make ci` | the CI run: model cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan to placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed point check, each with its bad-input test |
 | `make synth` | ORFS synthesis into build/synth/ |
-| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes; the final stage fills the routed database (`PNR_FINAL_INPUT=9_eco` takes the ECO's) |
+| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco`, `eco2-repair`, `eco2`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes; the ECO rounds repair on the extracted wires of the database before them and route again; the base's final stage fills the routed database (`PNR_FINAL_INPUT=9_eco` takes the first ECO round's), the final revision's its first ECO round's |
 | `make views`, `views-check-bad` | the hand-off views of the base from its routed database into build/pnr/views/, with their check and its bad-input test |
 | `make floorplan-check` | the floorplan and scan check on the placed database |
 | `make power-sources-check`, `power-sources-update` | the IR feed points of signoff/shaper.toml against the grid database, and their rewrite |
@@ -153,7 +154,7 @@ routing and the ECO), so that runs repeat.
 | `make scan-flush reset-xcheck` | the scan shift simulation through every chain and the four-state reset check |
 | `make picture`, `final-picture` | runs/layout.png and runs/congestion.png, and the final revision's runs/final_layout.png and runs/final_congestion.png |
 | `make signoff` | both revisions to GDS from a clean checkout, the project's own checks (scan flush, reset check, clock check, floorplan and scan check, IR feed points, views), each with its bad-input test, on each revision's final netlist and database, and the whole sign-off run of each with `--record`; `make signoff-base` and `signoff-final` do one revision, `make own-checks-base` and `own-checks-final` only its own checks |
-| `make final-sources`, `final-synth`, `final-place` ... `final-gds`, `final-views` | the final revision's patched copy, its synthesis, its layout stages into build/final/pnr/ (run through flow/stage_hook.tcl) and its views |
+| `make final-sources`, `final-synth`, `final-place` ... `final-eco`, `final-eco2`, `final-gds`, `final-views` | the final revision's patched copy, its synthesis, its layout stages into build/final/pnr/ (run through flow/stage_hook.tcl) and its views |
 
 The test command that CI calls is `bash .ci/run`, which runs `make ci`.
 
