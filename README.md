@@ -110,8 +110,9 @@ the base's floorplan script, at a placement density of 0.45, through flow/stage_
 moves cells off the SRAMs and into the core before each legalization (record 17). Run 19 (commit
 b869d62) routed it in the base's outline. Its ECO round (`make final-eco` at commit 91e0c2a)
 repaired on run 19's extracted wires and routed every net again, and the final stage fills that
-database (record 19). The picture above is run 19 before the ECO round
-([runs/final_congestion.png](runs/final_congestion.png) is its global router's usage map). Its
+database (record 19). The picture above is that database (`make final-picture`, commit bb173eb);
+[runs/final_congestion.png](runs/final_congestion.png) is the usage map of run 19's global-route
+stage. Its
 sign-off (`make signoff-final` at commit 91e0c2a, the figures below) ends in SIGNOFF OPEN: open are
 slack, electrical, antenna, clocks and the die area goal, each listed in signoff/pending.
 
