@@ -80,7 +80,8 @@ Open:
 - The ECO rounds (`make eco`, `eco2`; records 16 and 19). A round repairs on the extracted routed
   wires (on run 16: setup -0.697 to +0.008 ns, hold -0.058 to +0.052 ns, 271 to 11 pins over a
   limit), then has to route the changed nets. Routing only them among the kept wires does not
-  converge on this block (9,000 to 10,000 violations held on both revisions), so the round routes
+  converge on this block (9,000 to 10,000 violations held on both revisions, while a scratch probe
+  with fewer changed cells fell to 620 in seven passes before it was stopped), so the round routes
   every net again along guides from its own global route, and the new routes undo part of the
   repair. On the base that left setup at -1.509 ns (hold +0.035 ns, 100 pins over a limit, 333
   antenna nets), worse than run 16, so the base still signs off run 16's routed database. On the
@@ -89,8 +90,9 @@ Open:
 - Utilization and outline (design review, finding R17): 15.7% at placement in run 13's outline, and
   the die is 29% over its goal. Two new floorplans at the die bound overflowed at global route
   (runs 14 and 15), so the outline stands.
-- Clock skew at ss: 0.842 ns against 0.7 ns; the ECO's balancing of the extracted tree is in no
-  signed database.
+- Clock skew at ss: 0.842 ns against 0.7 ns on the base, 1.414 ns on the final revision. Leaf
+  balancing on the extracted tree was taken out of the ECO round: on the final revision it put 975
+  buffers on 548 leaf nets and made setup worse (record 19).
 - The E path takes 88% of the period after placement against 80%: the 1.5 ns slew limit leaves weak
   drivers on the stage-2 adders, and placement repairs no setup. The final revision's tolerance
   select lies on the same path (92% into stage 3 and 86% from it at its density of 0.45).
