@@ -29,6 +29,14 @@ PNR_ECO_ODB = $(PNR_DIR)/9_eco.odb
 PNR_ECO2_REPAIR_ODB = $(PNR_DIR)/9_eco2_repair.odb
 PNR_ECO2_ROUTE_ODB = $(PNR_DIR)/9_eco2_route.odb
 PNR_ECO2_ODB = $(PNR_DIR)/9_eco2.odb
+PNR_CLOCK_ODB = $(PNR_DIR)/9_clock.odb
+PNR_ECO3_REPAIR_ODB = $(PNR_DIR)/9_eco3_repair.odb
+PNR_ECO3_ROUTE_ODB = $(PNR_DIR)/9_eco3_route.odb
+PNR_ECO3_ODB = $(PNR_DIR)/9_eco3.odb
+PNR_DIODES_ODB = $(PNR_DIR)/9_diodes.odb
+PNR_ECO4_REPAIR_ODB = $(PNR_DIR)/9_eco4_repair.odb
+PNR_ECO4_ROUTE_ODB = $(PNR_DIR)/9_eco4_route.odb
+PNR_ECO4_ODB = $(PNR_DIR)/9_eco4.odb
 PNR_FINAL_ODB = $(PNR_DIR)/final.odb
 PNR_FINAL_GDS = $(PNR_DIR)/final.gds
 
@@ -62,7 +70,7 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 final gds floorplan-check floorplan-check-bad \
+.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 clock-round eco3-repair eco3-route eco3 diodes eco4-repair eco4-route eco4 final gds floorplan-check floorplan-check-bad \
   clock-check clock-check-bad
 
 $(PNR_FLOORPLAN_ODB): flow/floorplan.tcl flow/common.tcl $(PNR_NETLIST) $(PNR_MACRO_VIEWS) pnr-force
@@ -121,6 +129,44 @@ $(PNR_ECO2_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO2_REPAIR
 $(PNR_ECO2_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO2_ROUTE_ODB) pnr-force
 	$(call pnr_stage,9_eco2,flow/eco.tcl,PNR_ECO_STAGE=9_eco2 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 
+# CLOCK ROUND
+# The clock drivers whose register clock pins are over the slew limit on the second round's
+# extracted wires are copied beside their sinks or moved to them (flow/eco_clock.tcl), and a third
+# repair round times, repairs and routes what that changed.
+$(PNR_CLOCK_ODB): flow/eco_clock.tcl flow/clock_clone.tcl flow/clock_balance.tcl flow/common.tcl $(PNR_SDC) $(PNR_ECO2_ODB) pnr-force
+	$(call pnr_stage,9_clock,flow/eco_clock.tcl,PNR_ECO_INPUT=9_eco2 PNR_ECO_STAGE=9_clock)
+
+$(PNR_ECO3_REPAIR_ODB): flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_CLOCK_ODB) pnr-force
+	$(call pnr_stage,9_eco3_repair,flow/eco_repair.tcl,PNR_ECO_INPUT=9_clock PNR_ECO_STAGE=9_eco3)
+
+$(PNR_ECO3_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO3_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco3_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco3)
+
+$(PNR_ECO3_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO3_ROUTE_ODB) pnr-force
+	$(call pnr_stage,9_eco3,flow/eco.tcl,PNR_ECO_STAGE=9_eco3 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
+
+# DIODE ROUNDS
+# Diodes on the nets over the antenna rule of an ECO round's routed database (PNR_DIODE_INPUT), their
+# nets routed again along that round's repair guides (flow/eco_diodes.tcl).
+PNR_DIODE_INPUT ?= 9_eco3
+PNR_DIODE_ROUNDS ?= 2
+$(PNR_DIODES_ODB): flow/eco_diodes.tcl flow/open_nets.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_DIR)/$(PNR_DIODE_INPUT).odb pnr-force
+	$(call pnr_stage,9_diodes,flow/eco_diodes.tcl,PNR_ECO_STAGE=9_diodes PNR_DIODE_INPUT=$(PNR_DIODE_INPUT) \
+	  PNR_DIODE_GUIDES=$(PNR_DIR)/$(PNR_DIODE_INPUT)_repair.guide PNR_DIODE_ROUNDS=$(PNR_DIODE_ROUNDS))
+
+# FOURTH ROUND
+# A repair round after the diodes, on signal wire estimates scaled to the extraction
+# (flow/eco_repair_rc.tcl), routed and reported like the others.
+PNR_ECO4_INPUT ?= 9_diodes
+$(PNR_ECO4_REPAIR_ODB): flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_DIR)/$(PNR_ECO4_INPUT).odb pnr-force
+	$(call pnr_stage,9_eco4_repair,flow/eco_repair_rc.tcl,PNR_ECO_INPUT=$(PNR_ECO4_INPUT) PNR_ECO_STAGE=9_eco4)
+
+$(PNR_ECO4_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO4_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco4_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco4)
+
+$(PNR_ECO4_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO4_ROUTE_ODB) pnr-force
+	$(call pnr_stage,9_eco4,flow/eco.tcl,PNR_ECO_STAGE=9_eco4 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
+
 # PNR_FINAL_INPUT names the stage whose database the final stage fills: for both revisions, the
 # first ECO round's. On the base it took setup from -0.697 to -0.606 ns, hold from -0.058 to +0.042
 # ns and the pins over a slew, load or fanout limit from 271 to 11 (runs, record 20).
@@ -160,6 +206,14 @@ eco: $(PNR_ECO_ODB)
 eco2-repair: $(PNR_ECO2_REPAIR_ODB)
 eco2-route: $(PNR_ECO2_ROUTE_ODB)
 eco2: $(PNR_ECO2_ODB)
+clock-round: $(PNR_CLOCK_ODB)
+eco3-repair: $(PNR_ECO3_REPAIR_ODB)
+eco3-route: $(PNR_ECO3_ROUTE_ODB)
+eco3: $(PNR_ECO3_ODB)
+diodes: $(PNR_DIODES_ODB)
+eco4-repair: $(PNR_ECO4_REPAIR_ODB)
+eco4-route: $(PNR_ECO4_ROUTE_ODB)
+eco4: $(PNR_ECO4_ODB)
 final: $(PNR_FINAL_ODB)
 gds: $(PNR_FINAL_GDS)
 
