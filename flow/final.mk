@@ -46,11 +46,10 @@ final-synth: $(FINAL_SYNTH_NETLIST)
 # of flow/stage_hook.tcl, which moves such cells to the macro's edge first.
 FINAL_PLACE_DENSITY := 0.45
 # The own checks of make signoff run with the same settings, since every stage's hash holds them.
-# The final stage fills the first ECO round's database of this revision: on run 19 it took setup
-# from -4.349 to -0.904 ns and the pins over a slew, load or fanout limit from 678 to 30 (runs,
-# record 20).
+# The final stage fills the fourth ECO round's database of this revision, as for the base (runs,
+# record 21).
 FINAL_PNR_SETTINGS := PNR_DIR=$(FINAL_DIR)/pnr PNR_NETLIST=$(FINAL_SYNTH_NETLIST) PNR_REVISION=final \
-  PNR_PLACE_DENSITY=$(FINAL_PLACE_DENSITY) PNR_STAGE_HOOK=flow/stage_hook.tcl PNR_FINAL_INPUT=9_eco
+  PNR_PLACE_DENSITY=$(FINAL_PLACE_DENSITY) PNR_STAGE_HOOK=flow/stage_hook.tcl PNR_FINAL_INPUT=9_eco4
 FINAL_PNR := $(MAKE) --no-print-directory $(FINAL_PNR_SETTINGS)
 
 final-place final-cts final-groute final-droute final-eco-repair final-eco-route final-eco final-eco2-repair final-eco2-route final-eco2 final-clock-round final-eco3-repair final-eco3-route final-eco3 final-diodes final-eco4-repair final-eco4-route final-eco4 final-final final-gds final-views: final-%: final-synth

@@ -29,7 +29,7 @@ PNR_ECO_ODB = $(PNR_DIR)/9_eco.odb
 PNR_ECO2_REPAIR_ODB = $(PNR_DIR)/9_eco2_repair.odb
 PNR_ECO2_ROUTE_ODB = $(PNR_DIR)/9_eco2_route.odb
 PNR_ECO2_ODB = $(PNR_DIR)/9_eco2.odb
-PNR_CLOCK_ODB = $(PNR_DIR)/9_clock.odb
+PNR_CLOCK_ROUND_ODB = $(PNR_DIR)/9_clock.odb
 PNR_ECO3_REPAIR_ODB = $(PNR_DIR)/9_eco3_repair.odb
 PNR_ECO3_ROUTE_ODB = $(PNR_DIR)/9_eco3_route.odb
 PNR_ECO3_ODB = $(PNR_DIR)/9_eco3.odb
@@ -133,10 +133,10 @@ $(PNR_ECO2_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO2_ROU
 # The clock drivers whose register clock pins are over the slew limit on the second round's
 # extracted wires are copied beside their sinks or moved to them (flow/eco_clock.tcl), and a third
 # repair round times, repairs and routes what that changed.
-$(PNR_CLOCK_ODB): flow/eco_clock.tcl flow/clock_clone.tcl flow/clock_balance.tcl flow/common.tcl $(PNR_SDC) $(PNR_ECO2_ODB) pnr-force
+$(PNR_CLOCK_ROUND_ODB): flow/eco_clock.tcl flow/clock_clone.tcl flow/clock_balance.tcl flow/common.tcl $(PNR_SDC) $(PNR_ECO2_ODB) pnr-force
 	$(call pnr_stage,9_clock,flow/eco_clock.tcl,PNR_ECO_INPUT=9_eco2 PNR_ECO_STAGE=9_clock)
 
-$(PNR_ECO3_REPAIR_ODB): flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_CLOCK_ODB) pnr-force
+$(PNR_ECO3_REPAIR_ODB): flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_CLOCK_ROUND_ODB) pnr-force
 	$(call pnr_stage,9_eco3_repair,flow/eco_repair.tcl,PNR_ECO_INPUT=9_clock PNR_ECO_STAGE=9_eco3)
 
 $(PNR_ECO3_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO3_REPAIR_ODB) pnr-force
@@ -167,10 +167,10 @@ $(PNR_ECO4_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO4_REPAIR
 $(PNR_ECO4_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO4_ROUTE_ODB) pnr-force
 	$(call pnr_stage,9_eco4,flow/eco.tcl,PNR_ECO_STAGE=9_eco4 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 
-# PNR_FINAL_INPUT names the stage whose database the final stage fills: for both revisions, the
-# first ECO round's. On the base it took setup from -0.697 to -0.606 ns, hold from -0.058 to +0.042
-# ns and the pins over a slew, load or fanout limit from 271 to 11 (runs, record 20).
-PNR_FINAL_INPUT ?= 9_eco
+# PNR_FINAL_INPUT names the stage whose database the final stage fills: the fourth ECO round's. On
+# the base its extraction gave setup +0.046 ns, hold +0.046 ns and no pin over a slew, load or
+# fanout limit, against -0.606 ns, +0.042 ns and 11 pins after the first round (runs, record 21).
+PNR_FINAL_INPUT ?= 9_eco4
 $(PNR_FINAL_ODB): flow/final.tcl flow/common.tcl $(PNR_DIR)/$(PNR_FINAL_INPUT).odb pnr-force
 	$(call pnr_stage,final,flow/final.tcl)
 
@@ -206,7 +206,7 @@ eco: $(PNR_ECO_ODB)
 eco2-repair: $(PNR_ECO2_REPAIR_ODB)
 eco2-route: $(PNR_ECO2_ROUTE_ODB)
 eco2: $(PNR_ECO2_ODB)
-clock-round: $(PNR_CLOCK_ODB)
+clock-round: $(PNR_CLOCK_ROUND_ODB)
 eco3-repair: $(PNR_ECO3_REPAIR_ODB)
 eco3-route: $(PNR_ECO3_ROUTE_ODB)
 eco3: $(PNR_ECO3_ODB)

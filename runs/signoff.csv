@@ -3,19 +3,19 @@ shaper,bench_arrivals_per_us,15
 shaper,bench_cycles,51358
 shaper,bench_departures_per_us,15
 shaper,bench_parked_burst_worst_delay_slots,509
-shaper,cell_area_um2,403897
+shaper,cell_area_um2,406699
 shaper,core_area_um2,4.94612e+06
 shaper,die_area_um2,5.03842e+06
 shaper,excepted_endpoints,3102
 shaper,exceptions,16
-shaper,hold_slack_ns,0.041675
+shaper,hold_slack_ns,0.045681
 shaper,max_delays_ns,53.333
 shaper,period_ns,13.333
-shaper,power_mw,78.9457
-shaper,setup_slack_ns,-0.605542
+shaper,power_mw,79.2026
+shaper,setup_slack_ns,0.046347
 shaper,synth_cells,29816
 shaper,timed_endpoints,31061
-shaper,wire_length_um,2.45896e+06
+shaper,wire_length_um,2.46446e+06
 shaper_final,bench_arrivals_per_us,15
 shaper_final,bench_catch_up_steady_reanchors,5
 shaper_final,bench_catch_up_worst_hold_slots,9

@@ -10,58 +10,61 @@ constant-rate catch-up.
 
 ![Routed base revision](runs/layout.png)
 
-The picture is the routed base revision (run 16 in [runs/](runs/runs.rst); the database that `make
-signoff-base` now signs off is its first ECO round, record 20, with the same placement but for a few
-hundred changed cells, and the picture has not been made again from it):
+The picture is the routed base revision that `make signoff-base` signs off: run 16's layout after
+its fourth ECO round (`make picture` on `9_eco4`, runs, record 21; [runs/](runs/runs.rst)):
 contract 0..2 and the queue in the north row, state A, state B, the wheel and the two link memories
 in the south row, the scheduler and queue logic in the channel between them.
-[runs/congestion.png](runs/congestion.png) is the global router's usage map of run 13, which has
-the same floorplan.
+[runs/congestion.png](runs/congestion.png) is the global router's usage map of run 16's global-route
+stage.
 
 ## Targets and results
 
-Base figures are from the sign-off run and the own checks of `make signoff-base` at commit 0a49f1f,
-run as its two steps (`signoff run signoff/shaper.toml --record`, then `make own-checks-base`) in a
-checkout whose stages up to detailed routing hold run 16's inputs (commit a2b862d, built by `make
-gds` from a clean checkout). The database is the base's first ECO round (`9_eco`, runs, record 20):
-run 16's routed database repaired on its extracted wires, with the changed nets routed among the
-kept wires. The own checks rebuilt the hand-off views from it; the figures of the integration notes
-are still run 16's, before the round.
+Base figures are from the sign-off run (`signoff run signoff/shaper.toml --record`) and the own
+checks (`make own-checks-base`) of the base's fourth ECO round (`9_eco4`, runs, record 21), made by
+make's stages at the flow scripts of this commit in a checkout whose stages up to detailed routing
+hold run 16's inputs (commit a2b862d, built by `make gds` from a clean checkout): run 16's routed
+database after four repair rounds on its extracted wires, a clock stage and a diode stage, each
+routing only what it changed among the kept wires. The own checks rebuilt the hand-off views from
+it; the figures of the integration notes are still run 16's, before the rounds.
 Timing at ss_100C_1v60 rests partly on the SRAMs' typical-only views, so every slack that crosses an
 SRAM arc is an estimate.
 
 | target (the specification's) | base | run |
 |---|---|---|
-| 75 MHz at ss, 1.60 V, 100 C, 0.4 ns setup uncertainty, 5% OCV | WNS -0.606 ns, 25 of 14,141 endpoints, TNS -4.41 ns, from the departure's queue error index to the parity report's error index (not met; run 16 before the ECO round: -0.697 ns, 147 endpoints) | signoff slack, ECO round of run 16 |
-| hold at every corner, 50 ps uncertainty | met: +0.042 ns at ff, +0.082 ns at tt, +0.217 ns at ss (run 16: -0.058 ns at ff) | signoff slack, ECO round of run 16 |
+| 75 MHz at ss, 1.60 V, 100 C, 0.4 ns setup uncertainty, 5% OCV | met: WNS +0.046 ns (first ECO round: -0.606 ns; run 16: -0.697 ns) | signoff slack, fourth ECO round of run 16 |
+| hold at every corner, 50 ps uncertainty | met: +0.046 ns at ff, +0.085 ns at tt, +0.262 ns at ss (run 16: -0.058 ns at ff) | signoff slack, fourth ECO round of run 16 |
 | one departure and one arrival per slot (15.0 per us each) | 15.0 and 15.0 per us | signoff bench, workload run |
 | about 33,000 cells (FIFO depth 16..48) | 29,816 standard cells at FIFO depth 48 | signoff size, run 16 |
 | 46% utilization (final), about 43% (base), outline about 4:1 | 15.7% at placement in a 4,161.16 x 1,188.64 um core (3.50:1), die 5,038,420 um2 against the goal of 3,900,000 um2: not met (runs 14 and 15, finding R17) | floorplan check and signoff goals, run 16 |
-| core clock skew within 0.7 ns, port registers within 0.5 ns of the mean | 0.827 ns at ss (not met), 0.433 ns at tt, 0.270 ns at ff; port registers within 0.461 ns (sign-off's port check passes) | `make clock-check`, ECO round of run 16 |
-| clock-pin slew at tt within 150 ps | met on every register clock pin (worst 137.5 ps) | signoff clocks, ECO round of run 16 |
-| static IR drop within 3% per rail, 3 mW per SRAM | 0.656% (11.8 mV) at 78.9 mW on the workload run, fed at the 40 met5 strap ends of each rail (estimate: the SRAMs' power is their Liberty's and the 3 mW each) | signoff ir, ECO round of run 16 |
-| signals on met1 to met4, power on met4 with met5 straps | held by the floorplan check; DRC, routing check and LVS pass | signoff, ECO round of run 16 |
-| slew, load and antennas on the routed wires | 6 pins over the 1.5 ns slew limit and 2 over their load at ss, 136 nets over the antenna rule (not met; run 16: 230, 34 and 123) | signoff, ECO round of run 16 |
+| core clock skew within 0.7 ns, port registers within 0.5 ns of the mean | 1.056 ns at ss (not met; first ECO round 0.827 ns), 0.546 ns at tt, 0.334 ns at ff; port registers up to 0.529 ns from the mean at ss (not met, 39 of 1,126 in sign-off; first ECO round 0.461 ns), 0.283 ns at tt | `make clock-check` and signoff clocks, fourth ECO round of run 16 |
+| clock-pin slew at tt within 150 ps | met on every register clock pin (worst 137.5 ps) | signoff clocks, fourth ECO round of run 16 |
+| static IR drop within 3% per rail, 3 mW per SRAM | 0.660% (11.9 mV) at 79.2 mW on the workload run, fed at the 40 met5 strap ends of each rail (estimate: the SRAMs' power is their Liberty's and the 3 mW each) | signoff ir, fourth ECO round of run 16 |
+| signals on met1 to met4, power on met4 with met5 straps | held by the floorplan check; DRC, routing check and LVS pass | signoff, fourth ECO round of run 16 |
+| slew, load and antennas on the routed wires | no pin over a slew limit; one over its load at ss (`u_contract2.u_macro/dout0[9]`, 28.3 fF against 27.56 fF); 24 nets over the antenna rule (not met; first ECO round: 6, 2 and 136; run 16: 230, 34 and 123) | signoff, fourth ECO round of run 16 |
 | pins: buffer manager north, uplink egress south, register port, scan and clocks west, none east | held by the floorplan check | run 16 |
 | testbench on RTL | 12 of 12 runs pass | signoff bench |
 | mutants (85% of 30, 70% of 20 in control logic) | 30 of 30 and 20 of 20 caught | signoff mutants |
 | coverage, 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff coverage |
-| gate-level runs | all 12 runs pass on the synthesized and the routed netlist, from three random starts and from all ones | signoff gatesim, ECO round of run 16 |
-| netlist against the RTL | the rtl check passes | signoff rtl, ECO round of run 16 |
+| gate-level runs | all 12 runs pass on the synthesized and the routed netlist, from three random starts and from all ones | signoff gatesim, fourth ECO round of run 16 |
+| netlist against the RTL | the rtl check passes | signoff rtl, fourth ECO round of run 16 |
 | E path at most 80% of the period after placement | 88% into the scheduler's stage 3 (1.195 ns of slack) and 80% from it (not met) | run 16 |
-| scan: full scan, chains by location, flushed on the final netlist | 8 chains of 952 to 953 flops on core_clk and 78 on mgmt_clk; the flush passes | `make scan-flush`, ECO round of run 16 |
-| no control output unknown after reset (four-state simulation) | 7 of 7 outputs known | `make reset-xcheck`, ECO round of run 16 |
-| hand-off views | GDS, LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner, SDC per mode and pin file build; 59 of 59 checks | `make views`, ECO round of run 16 |
+| scan: full scan, chains by location, flushed on the final netlist | 8 chains of 952 to 953 flops on core_clk and 78 on mgmt_clk; the flush passes | `make scan-flush`, fourth ECO round of run 16 |
+| no control output unknown after reset (four-state simulation) | 7 of 7 outputs known | `make reset-xcheck`, fourth ECO round of run 16 |
+| hand-off views | GDS, LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner, SDC per mode and pin file build; 59 of 59 checks | `make views`, fourth ECO round of run 16 |
 
 ## Status
 
-Nothing is signed off: no run has given SIGNOFF PASS. The base's sign-off of its first ECO round
-(commit 0a49f1f) ends in SIGNOFF OPEN: every check passes but slack (setup -0.606 ns at ss),
-electrical (6 slew and 2 load misses at ss), antenna (136 nets) and the die area goal, which stand
-in signoff/pending with their figures; hold now passes at every corner. The project's own checks
-pass 11 of 12 on the base; the clock check fails at ss (0.827 ns), listed with the project's other
-misses (utilization and the E path). The final revision is routed in the base's outline and pins
-(run 19 and its first ECO round) and its sign-off is open (section "Final revision").
+Nothing is signed off: no run has given SIGNOFF PASS. The base's sign-off of its fourth ECO round
+(runs, record 21) meets setup (+0.046 ns at ss) and hold at every corner, and every check passes
+but antenna (24 nets), electrical (one SRAM output 0.7 fF over its load at ss), clocks (39 port
+registers up to 0.529 ns from the mean at ss, against 0.5 ns) and the die area goal, which stand
+in signoff/pending with their figures. That run ended in SIGNOFF FAIL against the pending list
+that its checkout held then, which still listed the setup miss (now met) and not the port
+registers; `signoff run --only slack,clocks,electrical,antenna` on the same database with the
+present list gives slack PASS and the other three OPEN. The project's own checks pass 11 of 12 on the base; the clock check fails at ss (skew
+1.056 ns, port registers 0.529 ns), listed with the project's other misses (utilization and the E
+path). The final revision is routed in the base's outline and pins (run 19 and four ECO rounds)
+and its sign-off is open (section "Final revision").
 
 RTL freeze: the base's RTL was frozen at commit a45f788. Two changes followed, each for a reason
 from a report: the registered correction candidate (run 13's setup misses) and synthesis without
@@ -70,8 +73,8 @@ state machine recoding and ROM merging (run 13's rtl check). The outline is unch
 
 Closed since run 13:
 - The rtl check's misses, at their cause in synthesis (record 12).
-- The flow times and repairs on sign-off's corners and extraction (record 13). Its report of run
-  16's routed wires equals sign-off's slack.
+- The flow times and repairs on sign-off's corners and extraction (record 13). Its report of each
+  routed database equals sign-off's slack.
 - The design-wide slew limit is the cells' own; only the SRAM address and mask pins keep 0.5 ns,
   which took 90,000 um2 of cells out of the routed base (record 11).
 - The IR feed points are generated from the grid and checked (`make power-sources-check`), and the
@@ -81,31 +84,35 @@ Closed since run 13:
 - The hand-off views build from each revision's routed database and are checked, with a bad-input
   test: 59 of 59 on each.
 - The integration notes give what the chip top needs to place the block.
-- Hold on the base: met at every corner after its first ECO round (+0.042 ns at ff; record 20).
 - Routing an ECO's changed nets among the kept wires converges on both revisions, once each attempt
   starts in a fresh process from the repair's database (record 20).
+- Setup and hold on the base: met at every corner after its fourth ECO round (+0.046 ns of setup
+  at ss, +0.046 ns of hold at ff; record 21). The repair's placement estimates of new and changed
+  nets ran 20 to 43% below the extracted wire capacitance; the fourth round's repair scales them
+  (flow/eco_repair_rc.tcl), and its slack held through routing (+0.034 ns in the repair, +0.046 ns
+  extracted).
+- Diodes after routing: the diode stage (flow/eco_diodes.tcl) routes along the repair's guides and
+  routes again any net that a retry after DRT-1231 left open (record 21).
 
 Open:
-- The ECO rounds (`make eco-repair`, `eco-route`, `eco`, then `eco2-*`; records 16, 19 and 20). A
-  round repairs on the extracted routed wires and routes the changed nets among the kept wires, each
-  attempt in a process of its own, which made that routing converge (record 20). The first round
-  took the base from setup -0.697 to -0.606 ns, hold -0.058 to +0.042 ns and 264 to 8 slew and load
-  misses at ss (sign-off), and the final revision from -4.349 to -0.904 ns (flow extraction). The
-  repair times new nets on placement estimates, which ran optimistic against the extracted wires,
-  so 0.66 ns (base) and 0.96 ns (final) of the repair's slack was lost in routing; the second round,
-  which repairs on the new routes, has not run. The diode round after routing is off: its retries
-  after DRT-1231 left nets without wires (record 20), so the antenna misses stand (136 and 220 nets).
+- Antennas: 24 nets on the base and 15 on the final revision (flow check) after the diode stage
+  and one more repair round; the diode stage took the base from 139 to 20 and the final revision
+  from 238 to 2 before that round.
+- The final revision's setup: -0.547 ns after its fourth round (flow extraction), where the
+  calibrated repair had reached -0.002 ns; its second round had reached -0.293 ns (record 21).
 - Utilization and outline (design review, finding R17): 15.7% at placement in run 13's outline, and
   the die is 29% over its goal. Two new floorplans at the die bound overflowed at global route
   (runs 14 and 15), so the outline stands.
-- Clock skew at ss: 0.827 ns against 0.7 ns on the base, 1.349 ns on the final revision (0.799 ns at
-  tt), each revision's first ECO round. Leaf balancing on the extracted tree was taken out of the ECO
-  round: on the final revision it put 975 buffers on 548 leaf nets and made setup worse (record 19).
+- Clock skew at ss: 1.056 ns against 0.7 ns on the base (0.827 ns after its first round), with
+  port registers up to 0.529 ns from the mean against 0.5 ns; the clock stage and the later hold
+  repairs moved arrivals, and no stage balances them after.
 - The E path takes 88% of the period after placement against 80%: the 1.5 ns slew limit leaves weak
   drivers on the stage-2 adders, and placement repairs no setup. The final revision's tolerance
   select lies on the same path (92% into stage 3 and 86% from it at its density of 0.45).
 - A parked list that finds the list queue full waits one more turn of the wheel, up to 576 slots
   past the starvation bound (509 measured), never early.
+- The base's figures come from make's stages in a checkout that holds run 16's stages up to
+  detailed routing, not from one `make signoff` with build/ empty (about ten hours of routing).
 - Every open item stands in signoff/pending with its figure.
 
 ## Final revision
@@ -120,8 +127,14 @@ the base's floorplan script, at a placement density of 0.45, through flow/stage_
 moves cells off the SRAMs and into the core before each legalization (record 17). Run 19 (commit
 b869d62) routed it in the base's outline. Its first ECO round (`make final-eco`, record 20)
 repaired on run 19's extracted wires and routed the changed nets among run 19's kept wires, and
-the final stage fills that database. The picture above is that database (`make final-picture` at
-commit 85ea5c8). [runs/final_congestion.png](runs/final_congestion.png) is the usage map of run 19's
+the final stage filled that database for the sign-off below. Three more rounds followed (record
+21): the second took its setup to -0.293 ns; a clock stage copied 62 slow leaf drivers beside
+their sinks (register clock pins over 150 ps at tt from 583 to 45); a diode stage took its antenna
+nets from 238 to 2; the fourth round's repair, on calibrated estimates, left setup at -0.547 ns,
+hold +0.051 ns, 8 pins over a limit and 15 antenna nets (flow extraction). Its final stage now
+fills that fourth round's database, whose sign-off had not finished at this commit; the table
+below is still the first round's. The picture above is the first round's database (`make
+final-picture` at commit 85ea5c8). [runs/final_congestion.png](runs/final_congestion.png) is the usage map of run 19's
 global-route stage. Its sign-off (`signoff run signoff/shaper_final.toml --record` at commit
 c26d843, the figures below, with the own checks of `make own-checks-final`) ends in SIGNOFF OPEN:
 open are slack, electrical, antenna, clocks and the die area goal, each listed in signoff/pending.
@@ -157,7 +170,7 @@ routing and the ECO), so that runs repeat.
 |---|---|
 | `make ci` | the CI run: model cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan to placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed point check, each with its bad-input test |
 | `make synth` | ORFS synthesis into build/synth/ |
-| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco-route`, `eco`, `eco2-repair`, `eco2-route`, `eco2`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes; the ECO rounds repair on the extracted wires of the database before them and route again; the base's final stage fills the routed database (`PNR_FINAL_INPUT=9_eco` takes the first ECO round's), the final revision's its first ECO round's |
+| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco-route`, `eco`, `eco2-repair`, `eco2-route`, `eco2`, `clock-round`, `eco3-repair`, `eco3-route`, `eco3`, `diodes`, `eco4-repair`, `eco4-route`, `eco4`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes; the ECO rounds repair on the extracted wires of the database before them and route what they changed among the kept wires, the clock stage copies or moves slow clock drivers, the diode stage puts in diodes after routing, and the fourth round repairs on calibrated wire estimates; the final stage of both revisions fills the fourth round's database (`PNR_FINAL_INPUT=9_eco4`) |
 | `make views`, `views-check-bad` | the hand-off views of the base from its routed database into build/pnr/views/, with their check and its bad-input test |
 | `make floorplan-check` | the floorplan and scan check on the placed database |
 | `make power-sources-check`, `power-sources-update` | the IR feed points of signoff/shaper.toml against the grid database, and their rewrite |
@@ -165,7 +178,7 @@ routing and the ECO), so that runs repeat.
 | `make scan-flush reset-xcheck` | the scan shift simulation through every chain and the four-state reset check |
 | `make picture`, `final-picture` | runs/layout.png and runs/congestion.png, and the final revision's runs/final_layout.png and runs/final_congestion.png |
 | `make signoff` | both revisions to GDS from a clean checkout, the project's own checks (scan flush, reset check, clock check, floorplan and scan check, IR feed points, views), each with its bad-input test, on each revision's final netlist and database, and the whole sign-off run of each with `--record`; `make signoff-base` and `signoff-final` do one revision, `make own-checks-base` and `own-checks-final` only its own checks |
-| `make final-sources`, `final-synth`, `final-place` ... `final-eco`, `final-eco2`, `final-gds`, `final-views` | the final revision's patched copy, its synthesis, its layout stages into build/final/pnr/ (run through flow/stage_hook.tcl) and its views |
+| `make final-sources`, `final-synth`, `final-place` ... `final-eco`, `final-eco2`, `final-eco3`, `final-diodes`, `final-eco4`, `final-gds`, `final-views` | the final revision's patched copy, its synthesis, its layout stages into build/final/pnr/ (run through flow/stage_hook.tcl) and its views |
 
 The test command that CI calls is `bash .ci/run`, which runs `make ci`.
 
