@@ -9,12 +9,11 @@ revision share the outline, the pins and the met5 straps, so the chip top places
 both. What is seen at the ports is specified in the interface notes (Savaii-SHP shaper interface).
 
 Figures marked "run 16" come from the routed base of run 16 (Runs, record 14). The database that
-``make signoff-base`` now fills, streams and signs off is that of the base's first ECO round (Runs,
-record 20), which keeps run 16's outline, pins, grid and placement and changes a few hundred cells
-and nets; its clock check's skew is given in Runs, record 20, and the tables below have not been
-carried over to it yet. The final revision's
-figures are from run 19 (Runs, record 17), before its ECO round (Runs, record 20). The release run's
-figures will replace them.
+``make signoff-base`` now fills, streams and signs off is that of the base's fourth ECO round
+(Runs, record 21), which keeps run 16's outline, pins, grid and placement and changes some hundreds
+of cells and nets; the clock table and the open items below are that round's, the pin, strap and
+view figures still run 16's. The final revision's figures are from run 19 (Runs, record 17) and
+its ECO rounds (Runs, records 20 and 21). The release run's figures will replace them.
 
 
 Size and orientation
@@ -243,7 +242,7 @@ offset of the port registers (those on the buffer manager and uplink egress path
 arrival. It times from a sky130_fd_sc_hd__buf_4 at the port, as the SDC sets, so its arrivals lie
 0.21 ns (ss), 0.11 ns (tt) and 0.07 ns (ff) later than the Liberty's, which count from the pin.
 
-.. list-table:: ``core_clk`` arrivals in the clock check, run 16 (ns)
+.. list-table:: ``core_clk`` arrivals in the clock check, fourth ECO round of run 16 (ns)
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -254,27 +253,28 @@ arrival. It times from a sky130_fd_sc_hd__buf_4 at the port, as the SDC sets, so
      - mean arrival
      - worst port register
    * - ss_100C_1v60
-     - 5.892
-     - 6.734
-     - 0.842
-     - 6.346
-     - -0.451
+     - 5.906
+     - 6.962
+     - 1.056
+     - 6.437
+     - -0.529
    * - tt_025C_1v80
-     - 3.336
-     - 3.792
-     - 0.456
-     - 3.579
-     - -0.240
+     - 3.345
+     - 3.890
+     - 0.546
+     - 3.629
+     - -0.283
    * - ff_n40C_1v95
-     - 2.205
-     - 2.491
-     - 0.286
-     - 2.357
-     - -0.150
+     - 2.212
+     - 2.546
+     - 0.334
+     - 2.386
+     - -0.173
 
-The skew at ss is over the specification's 0.7 ns (see `Open items`_). The port registers lie
-within the specification's 0.5 ns of the mean at every corner. The top balances its own tree to the
-block's insertion delay at its clock pins.
+The skew at ss is over the specification's 0.7 ns, and the port registers lie up to 0.529 ns from
+the mean at ss against 0.5 ns (see `Open items`_); at tt and ff both are within their limits. (Run
+16 before the ECO rounds: 0.842 ns of skew and port registers within 0.451 ns at ss.) The top
+balances its own tree to the block's insertion delay at its clock pins.
 
 
 Resets
@@ -376,10 +376,10 @@ Both SDC files source /opt/signoff/sdc.tcl, a file of Tcl procedures installed w
 tool and not part of the views. Its ``at_mean_arrival`` gives each port delay a reference pin,
 which is the register clock pin nearest the mean clock arrival over the block's registers at every
 corner. The delays are therefore set relative to the layout's mean clock arrival (see `Clocks`_),
-and the port registers lie within 0.451 ns of it (run 16). The Liberty models need
-neither that file nor the SDC, because their arcs include the block's clock tree. For flat timing
-with the netlist and SPEF, the top must source that file, or set each reference from the mean
-arrivals in `Clocks`_.
+and the port registers lie within 0.529 ns of it at ss (fourth ECO round of run 16). The Liberty
+models need neither that file nor the SDC, because their arcs include the block's clock tree. For
+flat timing with the netlist and SPEF, the top must source that file, or set each reference from
+the mean arrivals in `Clocks`_.
 
 
 Hand-off views
@@ -437,21 +437,17 @@ antenna areas concerns the views alone.
    * - item
      - figure
      - run
-   * - setup and hold
-     - setup -0.606 ns at ss (25 of 14,141 endpoints, TNS -4.41 ns); hold met at every corner
-       (+0.042 ns at ff)
-     - first ECO round of run 16 (Runs, record 20)
-   * - slew and load
-     - 6 pins over the 1.5 ns slew limit at ss (worst 1.677 ns), 2 over their load limit (worst
-       148.2 fF against 137.3 fF)
-     - first ECO round of run 16
+   * - load
+     - ``u_contract2.u_macro/dout0[9]`` at 28.3 fF against the SRAM's 27.56 fF at ss; setup
+       (+0.046 ns at ss) and hold (+0.046 ns at ff) are met, and no pin is over a slew limit
+     - fourth ECO round of run 16 (Runs, record 21)
    * - antennas
-     - 136 nets over the antenna rule (worst ratio 1,417 on met3, limit 400)
-     - first ECO round of run 16
+     - 24 nets over the antenna rule (worst ratio 1,131 on met3, limit 400)
+     - fourth ECO round of run 16
    * - clock skew
-     - 0.827 ns at ss against 0.7 ns (0.433 ns at tt, 0.270 ns at ff), port registers within
-       0.461 ns
-     - first ECO round of run 16
+     - 1.056 ns at ss against 0.7 ns (0.546 ns at tt, 0.334 ns at ff); port registers up to 0.529
+       ns from the mean at ss against 0.5 ns (39 of 1,126 in sign-off)
+     - fourth ECO round of run 16
    * - die area
      - 5,038,420 um2 against at most 3,900,000 um2 (design review, finding R17)
      - run 16
