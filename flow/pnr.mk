@@ -37,6 +37,9 @@ PNR_DIODES_ODB = $(PNR_DIR)/9_diodes.odb
 PNR_ECO4_REPAIR_ODB = $(PNR_DIR)/9_eco4_repair.odb
 PNR_ECO4_ROUTE_ODB = $(PNR_DIR)/9_eco4_route.odb
 PNR_ECO4_ODB = $(PNR_DIR)/9_eco4.odb
+PNR_ECO5_REPAIR_ODB = $(PNR_DIR)/9_eco5_repair.odb
+PNR_ECO5_ROUTE_ODB = $(PNR_DIR)/9_eco5_route.odb
+PNR_ECO5_ODB = $(PNR_DIR)/9_eco5.odb
 PNR_FINAL_ODB = $(PNR_DIR)/final.odb
 PNR_FINAL_GDS = $(PNR_DIR)/final.gds
 
@@ -70,7 +73,7 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 clock-round eco3-repair eco3-route eco3 diodes eco4-repair eco4-route eco4 final gds floorplan-check floorplan-check-bad \
+.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 clock-round eco3-repair eco3-route eco3 diodes eco4-repair eco4-route eco4 eco5-repair eco5-route eco5 final gds floorplan-check floorplan-check-bad \
   clock-check clock-check-bad
 
 $(PNR_FLOORPLAN_ODB): flow/floorplan.tcl flow/common.tcl $(PNR_NETLIST) $(PNR_MACRO_VIEWS) pnr-force
@@ -167,6 +170,17 @@ $(PNR_ECO4_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO4_REPAIR
 $(PNR_ECO4_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO4_ROUTE_ODB) pnr-force
 	$(call pnr_stage,9_eco4,flow/eco.tcl,PNR_ECO_STAGE=9_eco4 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 
+# FIFTH ROUND
+# The fourth round's repair without the low-power clock inverters (flow/eco_repair_nolp.tcl).
+$(PNR_ECO5_REPAIR_ODB): flow/eco_repair_nolp.tcl flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO4_ODB) pnr-force
+	$(call pnr_stage,9_eco5_repair,flow/eco_repair_nolp.tcl,PNR_ECO_INPUT=9_eco4 PNR_ECO_STAGE=9_eco5)
+
+$(PNR_ECO5_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO5_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco5_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco5)
+
+$(PNR_ECO5_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO5_ROUTE_ODB) pnr-force
+	$(call pnr_stage,9_eco5,flow/eco.tcl,PNR_ECO_STAGE=9_eco5 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
+
 # PNR_FINAL_INPUT names the stage whose database the final stage fills: the fourth ECO round's. On
 # the base its extraction gave setup +0.046 ns, hold +0.046 ns and no pin over a slew, load or
 # fanout limit, against -0.606 ns, +0.042 ns and 11 pins after the first round (runs, record 21).
@@ -214,6 +228,9 @@ diodes: $(PNR_DIODES_ODB)
 eco4-repair: $(PNR_ECO4_REPAIR_ODB)
 eco4-route: $(PNR_ECO4_ROUTE_ODB)
 eco4: $(PNR_ECO4_ODB)
+eco5-repair: $(PNR_ECO5_REPAIR_ODB)
+eco5-route: $(PNR_ECO5_ROUTE_ODB)
+eco5: $(PNR_ECO5_ODB)
 final: $(PNR_FINAL_ODB)
 gds: $(PNR_FINAL_GDS)
 
