@@ -36,18 +36,5 @@ for {set round 1} {$round <= $rounds && $antenna_nets > 0} {incr round} {
 }
 puts "ECO: kept $routed with $left routing violations and $antenna_nets nets over the antenna rule"
 
-read_db $routed
-source flow/common.tcl
-source flow/extract.tcl
-source flow/eco_report.tcl
-set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-global_connect
-write_db $::env(PNR_DIR)/${stage}.odb
-
 # TIMING AFTER THE ECO
-extract_corners $::env(PNR_DIR)/${stage}.odb $parasitics/after
-report_timing_state ${stage}_after
-report_clock_skew -digits 3 > $reports/${stage}_skew.rpt
+source flow/eco_close.tcl

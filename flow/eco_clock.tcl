@@ -5,13 +5,9 @@
 # nets whose pins changed lose their wires, and the next repair round (flow/eco_repair.tcl, which
 # times them on placement estimates, and repairs hold) and its route stage route them again.
 read_db $::env(PNR_DIR)/$::env(PNR_ECO_INPUT).odb
-source flow/common.tcl
+source flow/eco_setup.tcl
 source flow/clock_balance.tcl
 source flow/clock_clone.tcl
-set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 foreach corner {slow typical fast} {
   read_spef -corner $corner $::env(PNR_DIR)/$::env(PNR_ECO_INPUT)_parasitics/after/$corner.spef
 }

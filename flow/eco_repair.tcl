@@ -1,15 +1,11 @@
 # ECO REPAIR
 # One repair round on the extracted wires of a routed database (PNR_ECO_INPUT): clock drivers, slew
 # and load, setup and hold. Only new and resized cells move. The database keeps the wires of every
-# unchanged net; flow/eco.tcl routes the rest in detail, along the guides written here.
+# unchanged net; flow/eco_route.tcl routes the rest in detail, along the guides written here, and
+# flow/eco.tcl reports the routed result.
 read_db $::env(PNR_DIR)/$::env(PNR_ECO_INPUT).odb
-source flow/common.tcl
-source flow/extract.tcl
+source flow/eco_setup.tcl
 source flow/clock_balance.tcl
-set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
@@ -18,8 +14,6 @@ set stage $::env(PNR_ECO_STAGE)
 set reports $::env(PNR_DIR)/reports
 set parasitics $::env(PNR_DIR)/${stage}_parasitics
 file mkdir $reports
-
-source flow/eco_report.tcl
 
 # The connections of every signal net, to find the nets that a repair touched.
 proc net_pins {} {

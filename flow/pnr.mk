@@ -104,7 +104,7 @@ $(PNR_DROUTE_ODB): flow/droute.tcl flow/common.tcl $(PNR_GROUTE_ODB) pnr-force
 # runs flow/eco_droute.tcl in a process of its own. The second round repairs what the first one's
 # new wires left.
 ECO_ROUTE_SCRIPTS = flow/eco_attempts.tcl flow/eco_droute.tcl
-ECO_SCRIPTS = flow/eco_report.tcl flow/extract.tcl flow/extract_spef.tcl flow/common.tcl $(PNR_SDC)
+ECO_SCRIPTS = flow/eco_setup.tcl flow/eco_close.tcl flow/eco_report.tcl flow/extract.tcl flow/extract_spef.tcl flow/common.tcl $(PNR_SDC)
 
 $(PNR_ECO_REPAIR_ODB): flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_DROUTE_ODB) pnr-force
 	$(call pnr_stage,9_eco_repair,flow/eco_repair.tcl,PNR_ECO_INPUT=9_droute PNR_ECO_STAGE=9_eco)
@@ -136,7 +136,7 @@ $(PNR_ECO2_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO2_ROU
 # The clock drivers whose register clock pins are over the slew limit on the second round's
 # extracted wires are copied beside their sinks or moved to them (flow/eco_clock.tcl), and a third
 # repair round times, repairs and routes what that changed.
-$(PNR_CLOCK_ROUND_ODB): flow/eco_clock.tcl flow/clock_clone.tcl flow/clock_balance.tcl flow/common.tcl $(PNR_SDC) $(PNR_ECO2_ODB) pnr-force
+$(PNR_CLOCK_ROUND_ODB): flow/eco_clock.tcl flow/clock_clone.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO2_ODB) pnr-force
 	$(call pnr_stage,9_clock,flow/eco_clock.tcl,PNR_ECO_INPUT=9_eco2 PNR_ECO_STAGE=9_clock)
 
 $(PNR_ECO3_REPAIR_ODB): flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_CLOCK_ROUND_ODB) pnr-force

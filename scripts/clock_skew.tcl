@@ -82,23 +82,8 @@ if {$macro_count != 12 || [dict size $arrival] < 6000} {
 
 # PORT REGISTERS
 # Registers that capture from a buffer-manager or uplink input, or launch to such an output.
-set port_registers {}
-set inputs [get_ports {arrival_* free_* release_* depart_ready}]
-set outputs [get_ports {arrival_ready free_valid free_handle* release_ready depart_valid depart_data*}]
-foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
-  set cell [get_cells -of_objects [get_property $path_end endpoint]]
-  foreach clock [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-    if {[dict exists $sinks [get_full_name $clock]]} {
-      dict set port_registers [get_full_name $clock] 1
-    }
-  }
-}
-foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
-  set pin [get_property $path_end startpoint]
-  if {[dict exists $sinks [get_full_name $pin]]} {
-    dict set port_registers [get_full_name $pin] 1
-  }
-}
+source flow/port_registers.tcl
+set port_registers [port_register_clock_pins $sinks]
 puts "port registers: [dict size $port_registers]"
 if {[dict size $port_registers] < 50} {
   puts "FAIL port_registers: too few registers found on the buffer manager and uplink ports"
