@@ -57,6 +57,13 @@ foreach inst [$block getInsts] {
 # 975 buffers on 548 leaf nets, more new wiring than a round that keeps the routed wires can carry.
 size_slow_clock_drivers typical 0.14
 
+# EDITS OF A ROUND
+# A round's own script may define eco_round_edits, which runs here, on the extracted wires and before
+# any new net is estimated (flow/eco_repair_ports.tcl).
+if {[llength [info procs eco_round_edits]] > 0} {
+  eco_round_edits
+}
+
 # PARASITICS OF NEW AND CHANGED NETS
 # Every net gets a placement estimate, and then the extracted parasitics of its routed wires again;
 # the repair re-estimates from the placement each net that it changes or makes. Without the

@@ -73,7 +73,7 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 clock-round eco3-repair eco3-route eco3 diodes eco4-repair eco4-route eco4 eco5-repair eco5-route eco5 final gds floorplan-check floorplan-check-bad \
+.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 clock-round eco3-repair eco3-route eco3 diodes eco4-repair eco4-route eco4 eco5-repair eco5-route eco5 diodes2 final gds floorplan-check floorplan-check-bad \
   clock-check clock-check-bad
 
 $(PNR_FLOORPLAN_ODB): flow/floorplan.tcl flow/common.tcl $(PNR_NETLIST) $(PNR_MACRO_VIEWS) pnr-force
@@ -171,15 +171,25 @@ $(PNR_ECO4_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO4_ROU
 	$(call pnr_stage,9_eco4,flow/eco.tcl,PNR_ECO_STAGE=9_eco4 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 
 # FIFTH ROUND
-# The fourth round's repair without the low-power clock inverters (flow/eco_repair_nolp.tcl).
-$(PNR_ECO5_REPAIR_ODB): flow/eco_repair_nolp.tcl flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO4_ODB) pnr-force
-	$(call pnr_stage,9_eco5_repair,flow/eco_repair_nolp.tcl,PNR_ECO_INPUT=9_eco4 PNR_ECO_STAGE=9_eco5)
+# The fourth round's repair without the low-power clock inverters (flow/eco_repair_nolp.tcl), after
+# clock delay cells ahead of the port registers that the clock reaches early and buffers at the SRAM
+# read data pins near their load limit (flow/eco_repair_edits.tcl).
+$(PNR_ECO5_REPAIR_ODB): flow/eco_repair_edits.tcl flow/eco_port_clock.tcl flow/eco_macro_loads.tcl flow/port_registers.tcl flow/eco_repair_nolp.tcl \
+  flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO4_ODB) pnr-force
+	$(call pnr_stage,9_eco5_repair,flow/eco_repair_edits.tcl,PNR_ECO_INPUT=9_eco4 PNR_ECO_STAGE=9_eco5)
 
 $(PNR_ECO5_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO5_REPAIR_ODB) pnr-force
 	$(call pnr_stage,9_eco5_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco5)
 
 $(PNR_ECO5_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO5_ROUTE_ODB) pnr-force
 	$(call pnr_stage,9_eco5,flow/eco.tcl,PNR_ECO_STAGE=9_eco5 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
+
+# SECOND DIODE STAGE
+# The diode stage's script on the fifth round's routed database, along that round's repair guides.
+PNR_DIODES2_ODB = $(PNR_DIR)/9_diodes2.odb
+$(PNR_DIODES2_ODB): flow/eco_diodes.tcl flow/open_nets.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO5_ODB) pnr-force
+	$(call pnr_stage,9_diodes2,flow/eco_diodes.tcl,PNR_ECO_STAGE=9_diodes2 PNR_DIODE_INPUT=9_eco5 \
+	  PNR_DIODE_GUIDES=$(PNR_DIR)/9_eco5_repair.guide PNR_DIODE_ROUNDS=$(PNR_DIODE_ROUNDS))
 
 # PNR_FINAL_INPUT names the stage whose database the final stage fills: the fourth ECO round's. On
 # the base its extraction gave setup +0.046 ns, hold +0.046 ns and no pin over a slew, load or
@@ -231,6 +241,7 @@ eco4: $(PNR_ECO4_ODB)
 eco5-repair: $(PNR_ECO5_REPAIR_ODB)
 eco5-route: $(PNR_ECO5_ROUTE_ODB)
 eco5: $(PNR_ECO5_ODB)
+diodes2: $(PNR_DIODES2_ODB)
 final: $(PNR_FINAL_ODB)
 gds: $(PNR_FINAL_GDS)
 
