@@ -7,7 +7,11 @@
 # below the driver (split_slow_clock_nets) delays its sinks by that stage. Here the sinks of such a
 # driver are cut along the net's longer side into groups of at most SPAN um, the driver moves to the
 # middle of the first group, and each other group gets a copy of the driver, fed from the driver's
-# input net, in its middle: every sink keeps the same number of stages from the root.
+# input net, in its middle: every sink keeps the same number of stages from the root. With SPLIT
+# 2d, the sinks are halved along the longer side of their box, again and again, until every group
+# lies within SPAN um on both sides: cut along one side only, the final revision's copies still
+# served sinks up to 400 um apart across it, and 43 clock pins stayed over the limit (runs,
+# record 21).
 
 # The cell's input pins that carry the clock or its enable, and its output.
 proc clock_clone_pins {master} {
@@ -51,9 +55,25 @@ proc clock_clone_point {x y} {
   return [list $x $y]
 }
 
+# The groups of loads ({x y iterm} each) halved along the longer side of their box until each
+# group's box is at most span (database units) on both sides.
+proc clock_clone_split {loads span} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= 1 || max($width, $height) <= $span} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [clock_clone_split [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [clock_clone_split [lrange $sorted $half end] $span]
+}
+
 # Returns the nets whose wires no longer match their pins (the drivers' input and output nets, and
 # the copies' output nets); the moved and new cells are left PLACED for the legalizer.
-proc clone_slow_clock_drivers {corner limit span} {
+proc clone_slow_clock_drivers {corner limit span {split 1d}} {
   set block [ord::get_db_block]
   set changed {}
   set drivers {}
@@ -95,19 +115,28 @@ proc clone_slow_clock_drivers {corner limit span} {
         lappend loads [list $x $y $iterm]
       }
     }
-    set xs [lmap load $loads {lindex $load 0}]
-    set ys [lmap load $loads {lindex $load 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set groups [expr {min([llength $loads], max(1, int(ceil(max($width, $height) / ($span * 1000.0)))))}]
-    set loads [lsort -integer -index $axis $loads]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
-    for {set group 0} {$group < $groups} {incr group} {
-      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-      if {$members eq {}} {
-        continue
+    if {$split eq "2d"} {
+      set group_list [clock_clone_split $loads [expr {round($span * 1000)}]]
+    } else {
+      set xs [lmap load $loads {lindex $load 0}]
+      set ys [lmap load $loads {lindex $load 1}]
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set axis [expr {$width >= $height ? 0 : 1}]
+      set count [expr {min([llength $loads], max(1, int(ceil(max($width, $height) / ($span * 1000.0)))))}]
+      set loads [lsort -integer -index $axis $loads]
+      set size [expr {int(ceil([llength $loads] / double($count)))}]
+      set group_list {}
+      for {set group 0} {$group < $count} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        if {$members ne {}} {
+          lappend group_list $members
+        }
       }
+    }
+    set groups [llength $group_list]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lindex $group_list $group]
       set x 0
       set y 0
       foreach load $members {

@@ -174,7 +174,7 @@ $(PNR_ECO4_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO4_ROU
 # The fourth round's repair without the low-power clock inverters (flow/eco_repair_nolp.tcl), after
 # clock delay cells ahead of the port registers that the clock reaches early and buffers at the SRAM
 # read data pins near their load limit (flow/eco_repair_edits.tcl).
-$(PNR_ECO5_REPAIR_ODB): flow/eco_repair_edits.tcl flow/eco_port_clock.tcl flow/eco_macro_loads.tcl flow/port_registers.tcl flow/eco_repair_nolp.tcl \
+$(PNR_ECO5_REPAIR_ODB): flow/eco_repair_edits.tcl flow/clock_clone.tcl flow/eco_port_clock.tcl flow/eco_macro_loads.tcl flow/port_registers.tcl flow/eco_repair_nolp.tcl \
   flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO4_ODB) pnr-force
 	$(call pnr_stage,9_eco5_repair,flow/eco_repair_edits.tcl,PNR_ECO_INPUT=9_eco4 PNR_ECO_STAGE=9_eco5)
 
