@@ -20,12 +20,13 @@ stage.
 ## Targets and results
 
 Base figures are from the sign-off run (`signoff run signoff/shaper.toml --record`) and the own
-checks (`make own-checks-base`) of the base's fourth ECO round (`9_eco4`, runs, record 21), made by
-make's stages at the flow scripts of this commit in a checkout whose stages up to detailed routing
-hold run 16's inputs (commit a2b862d, built by `make gds` from a clean checkout): run 16's routed
-database after four repair rounds on its extracted wires, a clock stage and a diode stage, each
-routing only what it changed among the kept wires. The own checks rebuilt the hand-off views from
-it; the figures of the integration notes are still run 16's, before the rounds.
+checks (`make own-checks-base`) of the base's fourth ECO round (`9_eco4`), rebuilt by make's stages
+from an empty build/ on a new machine (runs, record 22): run 16's routed database after four repair
+rounds on its extracted wires, a clock stage and a diode stage, each routing only what it changed
+among the kept wires. Every stage of that rebuild gave the figures of records 14 to 21 again, and
+the sign-off and own checks were run on its result at commit d5b2cb4. The own checks
+rebuilt the hand-off views from it; the figures of the integration notes are still run 16's,
+before the rounds.
 Timing at ss_100C_1v60 rests partly on the SRAMs' typical-only views, so every slack that crosses an
 SRAM arc is an estimate.
 
@@ -111,8 +112,17 @@ Open:
   select lies on the same path (92% into stage 3 and 86% from it at its density of 0.45).
 - A parked list that finds the list queue full waits one more turn of the wheel, up to 576 slots
   past the starvation bound (509 measured), never early.
-- The base's figures come from make's stages in a checkout that holds run 16's stages up to
-  detailed routing, not from one `make signoff` with build/ empty (about ten hours of routing).
+- The base's figures come from make's stages run from an empty build/ (record 22: 3 h 30 min from
+  synthesis to the streamed fourth round, with the final revision's stages beside it), followed by
+  `make own-checks-base` and the sign-off run by hand, not from one unattended `make signoff`: the
+  first `make signoff-base` ran beside another make on the same folder and was stopped (record 22).
+- The fifth ECO round (flow/eco_repair_edits.tcl: clock delay cells ahead of early port registers,
+  buffers at SRAM read data pins near their load limit, clock driver copies split along both sides,
+  then a second diode stage; `make eco5 diodes2`) is written and was tested in scratch sessions on
+  this rebuild's tree and global-route databases. Its first runs on both revisions measured the
+  port registers after the clock copies, which skewed the final revision's figures, and were
+  stopped; the runs with the corrected order had not finished at this commit, so no figure of it
+  is judged yet and the final stage of both revisions still fills the fourth round (record 22).
 - Every open item stands in signoff/pending with its figure.
 
 ## Final revision
@@ -132,8 +142,10 @@ the final stage filled that database for the sign-off below. Three more rounds f
 their sinks (register clock pins over 150 ps at tt from 583 to 45); a diode stage took its antenna
 nets from 238 to 2; the fourth round's repair, on calibrated estimates, left setup at -0.547 ns,
 hold +0.051 ns, 8 pins over a limit and 15 antenna nets (flow extraction). Its final stage now
-fills that fourth round's database, whose sign-off had not finished at this commit; the table
-below is still the first round's. The picture above is the first round's database (`make
+fills that fourth round's database, whose sign-off had not finished when the machine was replaced;
+the table below is still the first round's. The rebuild from an empty build/ (record 22) gave the
+final revision's figures of records 17 to 21 again through its fourth round (-0.547 ns, 8 pins, 15
+antenna nets in the flow's extraction); it was not signed off again. The picture above is the first round's database (`make
 final-picture` at commit 85ea5c8). [runs/final_congestion.png](runs/final_congestion.png) is the usage map of run 19's
 global-route stage. Its sign-off (`signoff run signoff/shaper_final.toml --record` at commit
 c26d843, the figures below, with the own checks of `make own-checks-final`) ends in SIGNOFF OPEN:
@@ -170,7 +182,7 @@ routing and the ECO), so that runs repeat.
 |---|---|
 | `make ci` | the CI run: model cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan to placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed point check, each with its bad-input test |
 | `make synth` | ORFS synthesis into build/synth/ |
-| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco-route`, `eco`, `eco2-repair`, `eco2-route`, `eco2`, `clock-round`, `eco3-repair`, `eco3-route`, `eco3`, `diodes`, `eco4-repair`, `eco4-route`, `eco4`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes; the ECO rounds repair on the extracted wires of the database before them and route what they changed among the kept wires, the clock stage copies or moves slow clock drivers, the diode stage puts in diodes after routing, and the fourth round repairs on calibrated wire estimates; the final stage of both revisions fills the fourth round's database (`PNR_FINAL_INPUT=9_eco4`) |
+| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco-route`, `eco`, `eco2-repair`, `eco2-route`, `eco2`, `clock-round`, `eco3-repair`, `eco3-route`, `eco3`, `diodes`, `eco4-repair`, `eco4-route`, `eco4`, `eco5-repair`, `eco5-route`, `eco5`, `diodes2`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes; the ECO rounds repair on the extracted wires of the database before them and route what they changed among the kept wires, the clock stage copies or moves slow clock drivers, the diode stage puts in diodes after routing, the fourth round repairs on calibrated wire estimates, and the fifth first delays early port registers' clocks, buffers SRAM read data pins near their load limit and copies clock drivers still over their slew limit, and is followed by a second diode stage; the final stage of both revisions fills the fourth round's database (`PNR_FINAL_INPUT=9_eco4`) |
 | `make views`, `views-check-bad` | the hand-off views of the base from its routed database into build/pnr/views/, with their check and its bad-input test |
 | `make floorplan-check` | the floorplan and scan check on the placed database |
 | `make power-sources-check`, `power-sources-update` | the IR feed points of signoff/shaper.toml against the grid database, and their rewrite |
@@ -178,7 +190,7 @@ routing and the ECO), so that runs repeat.
 | `make scan-flush reset-xcheck` | the scan shift simulation through every chain and the four-state reset check |
 | `make picture`, `final-picture` | runs/layout.png and runs/congestion.png, and the final revision's runs/final_layout.png and runs/final_congestion.png |
 | `make signoff` | both revisions to GDS from a clean checkout, the project's own checks (scan flush, reset check, clock check, floorplan and scan check, IR feed points, views), each with its bad-input test, on each revision's final netlist and database, and the whole sign-off run of each with `--record`; `make signoff-base` and `signoff-final` do one revision, `make own-checks-base` and `own-checks-final` only its own checks |
-| `make final-sources`, `final-synth`, `final-place` ... `final-eco`, `final-eco2`, `final-eco3`, `final-diodes`, `final-eco4`, `final-gds`, `final-views` | the final revision's patched copy, its synthesis, its layout stages into build/final/pnr/ (run through flow/stage_hook.tcl) and its views |
+| `make final-sources`, `final-synth`, `final-place` ... `final-eco`, `final-eco2`, `final-eco3`, `final-diodes`, `final-eco4`, `final-eco5`, `final-diodes2`, `final-gds`, `final-views` | the final revision's patched copy, its synthesis, its layout stages into build/final/pnr/ (run through flow/stage_hook.tcl) and its views |
 
 The test command that CI calls is `bash .ci/run`, which runs `make ci`.
 
