@@ -55,14 +55,13 @@ SRAM arc is an estimate.
 
 ## Status
 
-Nothing is signed off: no run has given SIGNOFF PASS. The base's sign-off of its fourth ECO round
-(runs, record 21) meets setup (+0.046 ns at ss) and hold at every corner, and every check passes
-but antenna (24 nets), electrical (one SRAM output 0.7 fF over its load at ss), clocks (39 port
-registers up to 0.529 ns from the mean at ss, against 0.5 ns) and the die area goal, which stand
-in signoff/pending with their figures. That run ended in SIGNOFF FAIL against the pending list
-that its checkout held then, which still listed the setup miss (now met) and not the port
-registers; `signoff run --only slack,clocks,electrical,antenna` on the same database with the
-present list gives slack PASS and the other three OPEN. The project's own checks pass 11 of 12 on the base; the clock check fails at ss (skew
+Nothing is signed off: no run has given SIGNOFF PASS. The base's sign-off of its fourth ECO round,
+rebuilt from an empty build/ (runs, record 22, at commit d5b2cb4), ends in SIGNOFF OPEN: 25 checks
+pass, setup is met (+0.046 ns at ss) and hold at every corner (+0.046 ns at ff), and the four that
+fail are all listed in signoff/pending with their figures: antenna (24 nets), electrical (one SRAM
+output 0.7 fF over its load at ss), clocks (39 port registers up to 0.529 ns from the mean at ss,
+against 0.5 ns) and the die area goal. Every figure equals that of the same round in the earlier
+checkout (record 21). The project's own checks pass 11 of 12 on the base; the clock check fails at ss (skew
 1.056 ns, port registers 0.529 ns), listed with the project's other misses (utilization and the E
 path). The final revision is routed in the base's outline and pins (run 19 and four ECO rounds)
 and its sign-off is open (section "Final revision").
