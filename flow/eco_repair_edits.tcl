@@ -4,9 +4,8 @@
 #  - put a clock delay cell ahead of each port register that the clock reaches more than 0.40 ns
 #    before the mean arrival at some corner (flow/eco_port_clock.tcl): 0.1 ns inside sign-off's
 #    0.5 ns, for the routing of the new nets and the hold repairs that follow. This comes first,
-#    while every clock net has its extracted wires: after the copies below, whose new nets have no
-#    wires yet, the final revision's mean arrival at ss read 6.207 ns and 474 port registers read
-#    early (runs, record 22);
+#    while every clock net still has its extracted wires and before the copies below add nets
+#    that have none;
 #  - copy or move the clock drivers whose register clock pins are still over 140 ps at tt, with
 #    their sinks halved into groups within 150 um on both sides (clone_slow_clock_drivers,
 #    flow/clock_clone.tcl, which the clock stage of the third round ran with one cut direction);

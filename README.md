@@ -118,10 +118,11 @@ Open:
 - The fifth ECO round (flow/eco_repair_edits.tcl: clock delay cells ahead of early port registers,
   buffers at SRAM read data pins near their load limit, clock driver copies split along both sides,
   then a second diode stage; `make eco5 diodes2`) is written and was tested in scratch sessions on
-  this rebuild's tree and global-route databases. Its first runs on both revisions measured the
-  port registers after the clock copies, which skewed the final revision's figures, and were
-  stopped; the runs with the corrected order had not finished at this commit, so no figure of it
-  is judged yet and the final stage of both revisions still fills the fourth round (record 22).
+  this rebuild's tree and global-route databases. Its repairs gave +0.014 ns on the base (41 port
+  registers delayed, 14 SRAM pins buffered) and +0.068 ns on the final revision, whose port
+  registers spread both ways (476 more than 0.40 ns early at some corner, 61 late, which a delay
+  cell cannot mend). Their routes had not finished at this commit, so no figure of the round is
+  judged yet, and the final stage of both revisions still fills the fourth round (record 22).
 - Every open item stands in signoff/pending with its figure.
 
 ## Final revision
