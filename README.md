@@ -121,8 +121,11 @@ Open:
   this rebuild's tree and global-route databases. Its repairs gave +0.014 ns on the base (41 port
   registers delayed, 14 SRAM pins buffered) and +0.068 ns on the final revision, whose port
   registers spread both ways (476 more than 0.40 ns early at some corner, 61 late, which a delay
-  cell cannot mend). Their routes had not finished at this commit, so no figure of the round is
-  judged yet, and the final stage of both revisions still fills the fourth round (record 22).
+  cell cannot mend). Routed and extracted by the flow (not signed off): the base at +0.002 ns of setup, hold
+  +0.047 ns, no pin over a limit, 21 antenna nets, and port registers within 0.355 ns of the mean
+  at ss in the clock check (from 0.529 ns); the final revision at -0.020 ns of setup (from -0.547
+  ns) but -0.049 ns of hold, 1 pin, 20 antenna nets. The second diode stage had not finished, and
+  the final stage of both revisions still fills the fourth round (record 22).
 - Every open item stands in signoff/pending with its figure.
 
 ## Final revision
