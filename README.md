@@ -118,7 +118,7 @@ Open:
 - The fifth ECO round (flow/eco_repair_edits.tcl: clock delay cells ahead of early port registers,
   buffers at SRAM read data pins near their load limit, clock driver copies split along both sides,
   then a second diode stage; `make eco5 diodes2`) is written and was tested in scratch sessions on
-  this rebuild's tree and global-route databases. Its repairs gave +0.014 ns on the base (41 port
+  this rebuild's tree and global-route databases. Run with the scripts of commit dce7c07, its repairs gave +0.014 ns on the base (41 port
   registers delayed, 14 SRAM pins buffered) and +0.068 ns on the final revision, whose port
   registers spread both ways (476 more than 0.40 ns early at some corner, 61 late, which a delay
   cell cannot mend). Routed and extracted by the flow (not signed off): the base at +0.002 ns of setup, hold
@@ -146,7 +146,7 @@ their sinks (register clock pins over 150 ps at tt from 583 to 45); a diode stag
 nets from 238 to 2; the fourth round's repair, on calibrated estimates, left setup at -0.547 ns,
 hold +0.051 ns, 8 pins over a limit and 15 antenna nets (flow extraction). Its final stage now
 fills that fourth round's database, whose sign-off had not finished when the machine was replaced;
-the table below is still the first round's. The rebuild from an empty build/ (record 22) gave the
+the table below is still the first round's. The rebuild from an empty build/ (record 22, scripts of commit d5b2cb4) gave the
 final revision's figures of records 17 to 21 again through its fourth round (-0.547 ns, 8 pins, 15
 antenna nets in the flow's extraction); it was not signed off again. The picture above is the first round's database (`make
 final-picture` at commit 85ea5c8). [runs/final_congestion.png](runs/final_congestion.png) is the usage map of run 19's
