@@ -73,7 +73,7 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 clock-round eco3-repair eco3-route eco3 diodes eco4-repair eco4-route eco4 eco5-repair eco5-route eco5 diodes2 final gds floorplan-check floorplan-check-bad \
+.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 clock-round eco3-repair eco3-route eco3 diodes eco4-repair eco4-route eco4 eco5-repair eco5-route eco5 diodes2 eco6-repair eco6-route eco6 eco7-repair eco7-route eco7 final gds floorplan-check floorplan-check-bad \
   clock-check clock-check-bad
 
 $(PNR_FLOORPLAN_ODB): flow/floorplan.tcl flow/common.tcl $(PNR_NETLIST) $(PNR_MACRO_VIEWS) pnr-force
@@ -191,10 +191,49 @@ $(PNR_DIODES2_ODB): flow/eco_diodes.tcl flow/open_nets.tcl $(ECO_ROUTE_SCRIPTS) 
 	$(call pnr_stage,9_diodes2,flow/eco_diodes.tcl,PNR_ECO_STAGE=9_diodes2 PNR_DIODE_INPUT=9_eco5 \
 	  PNR_DIODE_GUIDES=$(PNR_DIR)/9_eco5_repair.guide PNR_DIODE_ROUNDS=$(PNR_DIODE_ROUNDS))
 
-# PNR_FINAL_INPUT names the stage whose database the final stage fills: the fourth ECO round's. On
-# the base its extraction gave setup +0.046 ns, hold +0.046 ns and no pin over a slew, load or
-# fanout limit, against -0.606 ns, +0.042 ns and 11 pins after the first round (runs, record 21).
-PNR_FINAL_INPUT ?= 9_eco4
+# SIXTH ROUND
+# The fifth round's repair without its edits, after diodes at the pins that the fifth round's
+# antenna report marks over the rule (flow/eco_repair_diodes.tcl), since repair_antennas stopped
+# with signal 11 in the second diode stage. PNR_ECO_SETUP_REPAIR = 0 leaves the setup repair out of
+# this round and the next (flow/eco_setup_moves.tcl; the final revision sets it).
+PNR_ECO_SETUP_REPAIR ?=
+PNR_ECO_SETUP_ENV = $(if $(PNR_ECO_SETUP_REPAIR),PNR_ECO_SETUP_REPAIR=$(PNR_ECO_SETUP_REPAIR))
+PNR_ECO6_REPAIR_ODB = $(PNR_DIR)/9_eco6_repair.odb
+PNR_ECO6_ROUTE_ODB = $(PNR_DIR)/9_eco6_route.odb
+PNR_ECO6_ODB = $(PNR_DIR)/9_eco6.odb
+$(PNR_ECO6_REPAIR_ODB): flow/eco_repair_diodes.tcl flow/eco_setup_moves.tcl flow/eco_pin_diodes.tcl flow/eco_repair_nolp.tcl \
+  flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO5_ODB) pnr-force
+	$(call pnr_stage,9_eco6_repair,flow/eco_repair_diodes.tcl,PNR_ECO_INPUT=9_eco5 PNR_ECO_STAGE=9_eco6 \
+	  PNR_DIODE_REPORT=$(PNR_DIR)/reports/9_eco5_antenna.rpt $(PNR_ECO_SETUP_ENV))
+
+$(PNR_ECO6_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO6_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco6_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco6)
+
+$(PNR_ECO6_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO6_ROUTE_ODB) pnr-force
+	$(call pnr_stage,9_eco6,flow/eco.tcl,PNR_ECO_STAGE=9_eco6 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
+
+# SEVENTH ROUND
+# The same repair after a buffer and a diode at each pin that the sixth round's antenna report
+# still marks over the rule, tied pins left out (flow/eco_repair_antenna.tcl).
+PNR_ECO7_REPAIR_ODB = $(PNR_DIR)/9_eco7_repair.odb
+PNR_ECO7_ROUTE_ODB = $(PNR_DIR)/9_eco7_route.odb
+PNR_ECO7_ODB = $(PNR_DIR)/9_eco7.odb
+$(PNR_ECO7_REPAIR_ODB): flow/eco_repair_antenna.tcl flow/eco_antenna_buffers.tcl flow/eco_setup_moves.tcl flow/eco_pin_diodes.tcl \
+  flow/eco_repair_nolp.tcl flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO6_ODB) pnr-force
+	$(call pnr_stage,9_eco7_repair,flow/eco_repair_antenna.tcl,PNR_ECO_INPUT=9_eco6 PNR_ECO_STAGE=9_eco7 \
+	  PNR_DIODE_REPORT=$(PNR_DIR)/reports/9_eco6_antenna.rpt $(PNR_ECO_SETUP_ENV))
+
+$(PNR_ECO7_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO7_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco7_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco7)
+
+$(PNR_ECO7_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO7_ROUTE_ODB) pnr-force
+	$(call pnr_stage,9_eco7,flow/eco.tcl,PNR_ECO_STAGE=9_eco7 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
+
+# PNR_FINAL_INPUT names the stage whose database the final stage fills: the seventh ECO round's. On
+# the base its extraction gave setup +0.038 ns, hold +0.049 ns, no pin over a slew, load or fanout
+# limit and one net over the antenna rule, against +0.046 ns, +0.046 ns, no pin and 24 nets after
+# the fourth round (runs, record 23).
+PNR_FINAL_INPUT ?= 9_eco7
 $(PNR_FINAL_ODB): flow/final.tcl flow/common.tcl $(PNR_DIR)/$(PNR_FINAL_INPUT).odb pnr-force
 	$(call pnr_stage,final,flow/final.tcl)
 
@@ -242,6 +281,12 @@ eco5-repair: $(PNR_ECO5_REPAIR_ODB)
 eco5-route: $(PNR_ECO5_ROUTE_ODB)
 eco5: $(PNR_ECO5_ODB)
 diodes2: $(PNR_DIODES2_ODB)
+eco6-repair: $(PNR_ECO6_REPAIR_ODB)
+eco6-route: $(PNR_ECO6_ROUTE_ODB)
+eco6: $(PNR_ECO6_ODB)
+eco7-repair: $(PNR_ECO7_REPAIR_ODB)
+eco7-route: $(PNR_ECO7_ROUTE_ODB)
+eco7: $(PNR_ECO7_ODB)
 final: $(PNR_FINAL_ODB)
 gds: $(PNR_FINAL_GDS)
 
