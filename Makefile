@@ -24,11 +24,12 @@ ORFS_SYNTH := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 # CONTENT STAMPS
 # A stage reruns when the digest of its inputs and settings changes. The digest file is rewritten only then, so a
 # touched but unchanged input costs nothing.
+# Each make writes its digest under a name of its own (its shell's process id) before comparing, so two makes
+# that check the same stamp at once, as the two revisions' sign-off chains do, cannot mix their files.
 define digest
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } > $(STAMPS)/$(1).sum.new
-	@if cmp -s $(STAMPS)/$(1).sum.new $(STAMPS)/$(1).sum; then rm $(STAMPS)/$(1).sum.new; \
-	else mv $(STAMPS)/$(1).sum.new $(STAMPS)/$(1).sum; fi
+	@new=$(STAMPS)/$(1).sum.new.$$$$; { sha256sum $(2); echo '$(3)'; } > $$new; \
+	if cmp -s $$new $(STAMPS)/$(1).sum; then rm $$new; else mv -f $$new $(STAMPS)/$(1).sum; fi
 endef
 
 # SRAM VIEWS
@@ -96,8 +97,10 @@ OWN_CHECK_SETTINGS_final := $(FINAL_PNR_SETTINGS) \
   DFT_SYNTH_NETLIST=$(FINAL_SYNTH_NETLIST) DFT_DIR=build/final/dft DFT_PLACED_ODB=build/final/pnr/final.odb \
   POWER_CONFIG=signoff/shaper_final.toml
 
-# signoff-base and signoff-final do the same for one revision; signoff runs both, each step even
-# after a failure of the other.
+# signoff-base and signoff-final do the same for one revision. signoff first builds both layouts
+# side by side (the final revision's stages in their own folder), then runs the two revisions' own
+# checks and sign-off runs side by side; each step runs even after a failure of the other. The
+# final revision's [frozen] table reads the base's final database, which the first step has built.
 SIGNOFF_CONFIG_base := signoff/shaper.toml
 SIGNOFF_CONFIG_final := signoff/shaper_final.toml
 SIGNOFF_OUT_base := build/signoff/shaper
@@ -107,8 +110,8 @@ SIGNOFF_GDS_final := final-gds
 
 .PHONY: signoff signoff-base signoff-final own-checks-base own-checks-final
 signoff:
-	-@$(MAKE) --no-print-directory signoff-base
-	-@$(MAKE) --no-print-directory signoff-final
+	-@$(MAKE) --no-print-directory -j2 -k $(SIGNOFF_GDS_base) $(SIGNOFF_GDS_final)
+	-@$(MAKE) --no-print-directory -j2 -k signoff-base signoff-final
 	@cat build/own-checks-base.txt build/own-checks-final.txt 2>/dev/null | grep '^own checks' || true
 	@for run in shaper shaper_final; do \
 	  python3 -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
