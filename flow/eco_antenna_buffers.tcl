@@ -27,12 +27,7 @@ proc buffer_antenna_pins {report buffer_cell cell_distance} {
     set inst [$iterm getInst]
     set pin [$inst getName]/[[$iterm getMTerm] getName]
     set net [$iterm getNet]
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [[$other getInst] getMaster]
-      }
-    }
+    set driver [net_driver_master $net]
     if {$driver ne "" && [string match *conb_* [$driver getName]]} {
       puts "antenna buffers: $pin is tied by [$driver getName] on [$net getName], left as it is"
       incr skipped

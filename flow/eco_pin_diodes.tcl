@@ -135,6 +135,16 @@ proc legalize_pin_diodes {{others {}}} {
 }
 set ::pin_diode_pending {}
 
+# The master of the cell that drives a net, or "" for a net without a driving cell.
+proc net_driver_master {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getMaster]
+    }
+  }
+  return ""
+}
+
 # The pins of a check_antennas report that it marks VIOLATED, as database pins.
 proc antenna_report_iterms {report} {
   set block [ord::get_db_block]

@@ -73,7 +73,7 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 clock-round eco3-repair eco3-route eco3 diodes eco4-repair eco4-route eco4 eco5-repair eco5-route eco5 diodes2 eco6-repair eco6-route eco6 eco7-repair eco7-route eco7 final gds floorplan-check floorplan-check-bad \
+.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 clock-round eco3-repair eco3-route eco3 diodes eco4-repair eco4-route eco4 eco5-repair eco5-route eco5 diodes2 eco6-repair eco6-route eco6 eco7-repair eco7-route eco7 eco8-repair eco8-route eco8 final gds floorplan-check floorplan-check-bad \
   clock-check clock-check-bad
 
 $(PNR_FLOORPLAN_ODB): flow/floorplan.tcl flow/common.tcl $(PNR_NETLIST) $(PNR_MACRO_VIEWS) pnr-force
@@ -229,11 +229,30 @@ $(PNR_ECO7_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO7_REPAIR
 $(PNR_ECO7_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO7_ROUTE_ODB) pnr-force
 	$(call pnr_stage,9_eco7,flow/eco.tcl,PNR_ECO_STAGE=9_eco7 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 
-# PNR_FINAL_INPUT names the stage whose database the final stage fills: the seventh ECO round's. On
-# the base its extraction gave setup +0.038 ns, hold +0.049 ns, no pin over a slew, load or fanout
-# limit and one net over the antenna rule, against +0.046 ns, +0.046 ns, no pin and 24 nets after
-# the fourth round (runs, record 23).
-PNR_FINAL_INPUT ?= 9_eco7
+# EIGHTH ROUND
+# Each tie net that the seventh round's antenna report still marks over the rule is routed again
+# with its long run on met2 and met3 and a met4 jumper at the pin: new guides and met4 obstructions
+# beside them (flow/eco_tie_guides.tcl), the route among the kept wires with the obstructions taken
+# out after it (flow/eco_tie_route.tcl), and the report stage of the other rounds. No cell moves.
+PNR_ECO8_REPAIR_ODB = $(PNR_DIR)/9_eco8_repair.odb
+PNR_ECO8_ROUTE_ODB = $(PNR_DIR)/9_eco8_route.odb
+PNR_ECO8_ODB = $(PNR_DIR)/9_eco8.odb
+$(PNR_ECO8_REPAIR_ODB): flow/eco_tie_guides.tcl flow/eco_pin_diodes.tcl $(PNR_ECO7_ODB) pnr-force
+	$(call pnr_stage,9_eco8_repair,flow/eco_tie_guides.tcl,PNR_ECO_INPUT=9_eco7 PNR_ECO_STAGE=9_eco8 \
+	  PNR_DIODE_REPORT=$(PNR_DIR)/reports/9_eco7_antenna.rpt PNR_TIE_GUIDES_INPUT=$(PNR_DIR)/9_eco7_repair.guide)
+
+$(PNR_ECO8_ROUTE_ODB): flow/eco_tie_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO8_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco8_route,flow/eco_tie_route.tcl,PNR_ECO_STAGE=9_eco8)
+
+$(PNR_ECO8_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO8_ROUTE_ODB) pnr-force
+	$(call pnr_stage,9_eco8,flow/eco.tcl,PNR_ECO_STAGE=9_eco8 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
+
+# PNR_FINAL_INPUT names the stage whose database the final stage fills: the base's eighth ECO
+# round's (the final revision's seventh, flow/final.mk). After the seventh round the base's
+# extraction gave setup +0.038 ns, hold +0.049 ns, no pin over a slew, load or fanout limit and one
+# net over the antenna rule, against +0.046 ns, +0.046 ns, no pin and 24 nets after the fourth round
+# (runs, record 23); the eighth round routes that net again (runs, record 24).
+PNR_FINAL_INPUT ?= 9_eco8
 $(PNR_FINAL_ODB): flow/final.tcl flow/common.tcl $(PNR_DIR)/$(PNR_FINAL_INPUT).odb pnr-force
 	$(call pnr_stage,final,flow/final.tcl)
 
@@ -287,6 +306,9 @@ eco6: $(PNR_ECO6_ODB)
 eco7-repair: $(PNR_ECO7_REPAIR_ODB)
 eco7-route: $(PNR_ECO7_ROUTE_ODB)
 eco7: $(PNR_ECO7_ODB)
+eco8-repair: $(PNR_ECO8_REPAIR_ODB)
+eco8-route: $(PNR_ECO8_ROUTE_ODB)
+eco8: $(PNR_ECO8_ODB)
 final: $(PNR_FINAL_ODB)
 gds: $(PNR_FINAL_GDS)
 
