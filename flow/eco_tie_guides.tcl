@@ -16,9 +16,11 @@
 # moves.
 #
 # Guides alone did not hold the router: on run 16's routed database it put the net back on met4 at
-# the macro's edge, with met2 free in the same gap (runs, record 24). So each moved guide also gets
-# a met4 routing obstruction over the free space between the macros beside it, one guide cell
-# short of each end; the route stage takes the obstructions out again once the net is routed.
+# the macro's edge, with met2 free in the same gap, and the seventh round's guides already had the
+# run on met2 while its wire stayed on met4 (runs, record 24). So each long vertical guide away from
+# the pin also gets a met4 routing obstruction over the free space between the macros beside it,
+# one guide cell short of each end; the route stage takes the obstructions out again once the net
+# is routed.
 #
 # Writes ${stage}_repair.odb (with the obstructions), ${stage}_repair.guide and
 # ${stage}_obstructions.txt (one "layer x0 y0 x1 y1" line each), as a repair stage does.
@@ -86,6 +88,7 @@ proc boxes_overlap {a b} {
 proc jumper_guides {name lines pin_boxes} {
   set out {}
   set moved 0
+  set runs 0
   global moved_guides
   foreach line $lines {
     lassign $line x0 y0 x1 y1 layer
@@ -98,19 +101,24 @@ proc jumper_guides {name lines pin_boxes} {
     }
     if {$layer eq "met4" && !$at_pin} {
       lappend out [list $x0 $y0 $x1 $y1 met2]
-      lappend moved_guides [list $x0 $y0 $x1 $y1]
       incr moved
+      set layer met2
     } else {
       lappend out $line
+    }
+    # A long vertical run away from the pin gets the obstruction beside it.
+    if {$layer eq "met2" && !$at_pin && $y1 - $y0 > 2 * ($x1 - $x0)} {
+      lappend moved_guides [list $x0 $y0 $x1 $y1]
+      incr runs
     }
     if {$layer eq "met4" && $at_pin} {
       lappend out [list $x0 $y0 $x1 $y1 met3] [list $x0 $y0 $x1 $y1 met2]
     }
   }
-  if {$moved == 0} {
-    error "tie guides: $name has no met4 guide away from its pins"
+  if {$runs == 0} {
+    error "tie guides: $name has no long vertical guide away from its pins"
   }
-  puts "tie guides: $name: $moved met4 guides moved to met2"
+  puts "tie guides: $name: $moved met4 guides moved to met2, $runs vertical runs to keep off met4"
   return [lsort -unique $out]
 }
 
