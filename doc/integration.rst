@@ -9,11 +9,12 @@ revision share the outline, the pins and the met5 straps, so the chip top places
 both. What is seen at the ports is specified in the interface notes (Savaii-SHP shaper interface).
 
 Figures marked "run 16" come from the routed base of run 16 (Runs, record 14). The database that
-``make signoff-base`` now fills, streams and signs off is that of the base's fourth ECO round
-(Runs, record 21), which keeps run 16's outline, pins, grid and placement and changes some hundreds
-of cells and nets; the clock table and the open items below are that round's, the pin, strap and
-view figures still run 16's. The final revision's figures are from run 19 (Runs, record 17) and
-its ECO rounds (Runs, records 20 and 21). The release run's figures will replace them.
+``make signoff-base`` fills, streams and signs off is that of the base's eighth ECO round (Runs,
+records 21 to 24), which keeps run 16's outline, pins, grid and macro placement and changes some
+hundreds of cells and nets; the insertion delays, the clock table, the IR figure and the open items
+below are that round's, from the closing run of Runs, record 24; the pin and strap figures are run
+16's, which no round moves. The final revision's figures are from its seventh ECO round (Runs,
+records 23 and 24).
 
 
 Size and orientation
@@ -194,8 +195,8 @@ add, so the chip plans its own share on top of the block's.
      - the 20 strap ends of each rail at x = 1.00 um and at x = 4,180.40 um
      - sign-off configuration
    * - worst static drop
-     - 0.654% (11.8 mV) at 78.7 mW on the workload run
-     - run 16
+     - 0.662% (11.9 mV) at 79.3 mW on the workload run
+     - eighth ECO round (Runs, record 24)
 
 The drop is an estimate, because the SRAMs' power is their typical Liberty power plus the 3 mW each.
 
@@ -210,7 +211,7 @@ clocks are asynchronous.
 
 The Liberty views give the insertion delay from each clock pin to the block's registers, at the
 earliest and the latest register, for the rising edge. The falling edge differs by up to 0.12 ns.
-The figures are from the views of run 16.
+The figures are from the views of the base's eighth ECO round (Runs, record 24).
 
 .. list-table:: Insertion delay in the Liberty views (ns)
    :header-rows: 1
@@ -222,27 +223,27 @@ The figures are from the views of run 16.
      - ``mgmt_clk`` min
      - ``mgmt_clk`` max
    * - ss_100C_1v60
-     - 5.682
-     - 6.525
-     - 2.794
-     - 2.931
+     - 5.699
+     - 6.754
+     - 2.802
+     - 2.867
    * - tt_025C_1v80
-     - 3.223
-     - 3.680
-     - 1.586
-     - 1.642
+     - 3.234
+     - 3.779
+     - 1.583
+     - 1.606
    * - ff_n40C_1v95
-     - 2.132
-     - 2.419
-     - 1.058
-     - 1.094
+     - 2.141
+     - 2.474
+     - 1.051
+     - 1.071
 
 The project's clock check measures ``core_clk`` over its registers and SRAM clock pins, and the
 offset of the port registers (those on the buffer manager and uplink egress paths) from the mean
 arrival. It times from a sky130_fd_sc_hd__buf_4 at the port, as the SDC sets, so its arrivals lie
 0.21 ns (ss), 0.11 ns (tt) and 0.07 ns (ff) later than the Liberty's, which count from the pin.
 
-.. list-table:: ``core_clk`` arrivals in the clock check, fourth ECO round of run 16 (ns)
+.. list-table:: ``core_clk`` arrivals in the clock check, eighth ECO round (ns)
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -253,27 +254,28 @@ arrival. It times from a sky130_fd_sc_hd__buf_4 at the port, as the SDC sets, so
      - mean arrival
      - worst port register
    * - ss_100C_1v60
-     - 5.906
-     - 6.962
-     - 1.056
-     - 6.437
-     - -0.529
+     - 5.909
+     - 6.963
+     - 1.055
+     - 6.441
+     - -0.352
    * - tt_025C_1v80
-     - 3.345
-     - 3.890
-     - 0.546
-     - 3.629
-     - -0.283
+     - 3.346
+     - 3.891
+     - 0.545
+     - 3.631
+     - -0.190
    * - ff_n40C_1v95
-     - 2.212
+     - 2.213
      - 2.546
      - 0.334
-     - 2.386
-     - -0.173
+     - 2.387
+     - -0.115
 
-The skew at ss is over the specification's 0.7 ns, and the port registers lie up to 0.529 ns from
-the mean at ss against 0.5 ns (see `Open items`_); at tt and ff both are within their limits. (Run
-16 before the ECO rounds: 0.842 ns of skew and port registers within 0.451 ns at ss.) The top
+The skew at ss is over the specification's 0.7 ns (see `Open items`_); the port registers lie
+within 0.352 ns of the mean at ss since the fifth round's clock delay cells, and at tt and ff both
+are within their limits. (Run 16 before the ECO rounds: 0.842 ns of skew and port registers within
+0.451 ns at ss; fourth round: 1.056 ns and 0.529 ns.) The top
 balances its own tree to the block's insertion delay at its clock pins.
 
 
@@ -388,8 +390,9 @@ Hand-off views
 ``make views`` writes the base's views into build/pnr/views, and ``make final-views`` writes the
 final revision's into build/final/pnr/views. Both take the revision's routed database and GDS and
 end with a check of the whole set. The corners are ss_100C_1v60 (ss), tt_025C_1v80 (tt) and
-ff_n40C_1v95 (ff). The figures in these notes were read from the views of run 16. The final
-revision's views of run 19 build and pass the same check (59 of 59).
+ff_n40C_1v95 (ff). The insertion delays in these notes were read from the views of the base's
+eighth ECO round; both revisions' views of the closing run build and pass the same check (59 of
+59; Runs, record 24).
 
 .. list-table::
    :header-rows: 1
@@ -437,17 +440,11 @@ antenna areas concerns the views alone.
    * - item
      - figure
      - run
-   * - load
-     - ``u_contract2.u_macro/dout0[9]`` at 28.3 fF against the SRAM's 27.56 fF at ss; setup
-       (+0.046 ns at ss) and hold (+0.046 ns at ff) are met, and no pin is over a slew limit
-     - fourth ECO round of run 16 (Runs, record 21)
-   * - antennas
-     - 24 nets over the antenna rule (worst ratio 1,131 on met3, limit 400)
-     - fourth ECO round of run 16
    * - clock skew
-     - 1.056 ns at ss against 0.7 ns (0.546 ns at tt, 0.334 ns at ff); port registers up to 0.529
-       ns from the mean at ss against 0.5 ns (39 of 1,126 in sign-off)
-     - fourth ECO round of run 16
+     - 1.055 ns at ss against 0.7 ns (0.545 ns at tt, 0.334 ns at ff); setup (+0.065 ns at ss) and
+       hold (+0.049 ns at ff) are met, no pin is over a slew, load or fanout limit, no net is
+       over the antenna rule, and the port registers lie within 0.352 ns of the mean at ss
+     - eighth ECO round (Runs, record 24)
    * - die area
      - 5,038,420 um2 against at most 3,900,000 um2 (design review, finding R17)
      - run 16
@@ -460,10 +457,10 @@ antenna areas concerns the views alone.
      - run 16 after placement
    * - antenna areas in the abstract
      - none on the signal pins of shaper.lef
-     - views of run 16
+     - views of the eighth ECO round (Runs, record 24)
    * - final revision
-     - setup -0.904 ns at ss (49 endpoints), hold met; 16 slew and 4 load misses at ss; 220
-       antenna nets; clock skew 1.349 ns at ss with 48 port registers over 0.5 ns in sign-off; 576
-       clock pins over 150 ps at tt; the same outline, pins and met5 straps as the base ([frozen]
-       passes)
-     - first ECO round of run 19 (Runs, record 20)
+     - setup -0.014 ns at ss (1 of 14,852 endpoints), hold met; one pin over the slew limit at ss
+       (``wire16141/A``, 1.716 ns); clock skew 1.295 ns at ss with 18 port registers over 0.5 ns
+       from the mean in sign-off (worst 0.825 ns, the late side); no antenna net; the same
+       outline, pins and met5 straps as the base ([frozen] passes)
+     - seventh ECO round (Runs, record 24)
