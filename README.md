@@ -154,7 +154,10 @@ is the usage map of run 19's global-route stage.
 | DRC, LVS, rtl, gate-level runs, IR drop | pass; IR drop 0.652% (11.7 mV) at 81.6 mW on the workload run (estimate, as for the base) | signoff, record 24 |
 | scan flush, reset check, views | 8 of 8, 7 of 7, 59 of 59; own checks 11 of 12 (the clock check fails) | own checks, record 24 |
 
-The release is not done: neither revision signs off, and no commit is tagged v1.0. A catch-up
+The release is not done: neither revision signs off, and no commit is tagged v1.0. The release runs
+on the closing run's databases (`signoff run ... --release`, runs, record 24) end in SIGNOFF FAIL:
+the base on the die area goal alone (29 checks pass), the final revision on slack, clocks,
+electrical and the die area goal (27 pass). A catch-up
 flow conforms on the line to its sustained contract with twice its tolerance (design review,
 R24), which the customer must confirm.
 
