@@ -73,7 +73,7 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 clock-round eco3-repair eco3-route eco3 diodes eco4-repair eco4-route eco4 eco5-repair eco5-route eco5 diodes2 eco6-repair eco6-route eco6 eco7-repair eco7-route eco7 eco8-repair eco8-route eco8 final gds floorplan-check floorplan-check-bad \
+.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 clock-round eco3-repair eco3-route eco3 diodes eco4-repair eco4-route eco4 eco5-repair eco5-route eco5 diodes2 eco6-repair eco6-route eco6 eco7-repair eco7-route eco7 eco8-repair eco8-route eco8 eco9-repair eco9-route eco9 eco10-repair eco10-route eco10 eco11-repair eco11-route eco11 final gds floorplan-check floorplan-check-bad \
   clock-check clock-check-bad
 
 $(PNR_FLOORPLAN_ODB): flow/floorplan.tcl flow/common.tcl $(PNR_NETLIST) $(PNR_MACRO_VIEWS) pnr-force
@@ -230,22 +230,98 @@ $(PNR_ECO7_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO7_ROU
 	$(call pnr_stage,9_eco7,flow/eco.tcl,PNR_ECO_STAGE=9_eco7 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 
 # EIGHTH ROUND
+# PNR_ECO8_KIND chooses the round: "tie" for the base, "ports" for the final revision (flow/final.mk).
+PNR_ECO8_KIND ?= tie
+PNR_ECO8_REPAIR_ODB = $(PNR_DIR)/9_eco8_repair.odb
+PNR_ECO8_ROUTE_ODB = $(PNR_DIR)/9_eco8_route.odb
+PNR_ECO8_ODB = $(PNR_DIR)/9_eco8.odb
+ifeq ($(PNR_ECO8_KIND),tie)
 # Each tie net that the seventh round's antenna report still marks over the rule is routed again
 # with its long run on met2 and met3 and a met4 jumper at the pin: new guides and met4 obstructions
 # beside them (flow/eco_tie_guides.tcl), the route among the kept wires with the obstructions taken
 # out after it (flow/eco_tie_route.tcl), and the report stage of the other rounds. No cell moves.
-PNR_ECO8_REPAIR_ODB = $(PNR_DIR)/9_eco8_repair.odb
-PNR_ECO8_ROUTE_ODB = $(PNR_DIR)/9_eco8_route.odb
-PNR_ECO8_ODB = $(PNR_DIR)/9_eco8.odb
 $(PNR_ECO8_REPAIR_ODB): flow/eco_tie_guides.tcl flow/eco_pin_diodes.tcl $(PNR_ECO7_ODB) pnr-force
 	$(call pnr_stage,9_eco8_repair,flow/eco_tie_guides.tcl,PNR_ECO_INPUT=9_eco7 PNR_ECO_STAGE=9_eco8 \
 	  PNR_DIODE_REPORT=$(PNR_DIR)/reports/9_eco7_antenna.rpt PNR_TIE_GUIDES_INPUT=$(PNR_DIR)/9_eco7_repair.guide)
 
 $(PNR_ECO8_ROUTE_ODB): flow/eco_tie_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO8_REPAIR_ODB) pnr-force
 	$(call pnr_stage,9_eco8_route,flow/eco_tie_route.tcl,PNR_ECO_STAGE=9_eco8)
+else ifeq ($(PNR_ECO8_KIND),ports)
+# The seventh round's repair after three edits (flow/eco_repair_late.tcl): a faster hold delay cell
+# on a setup miss, a buffer at the driver of a net whose far pin is over the slew limit, and the
+# clock of each late port register moved one tree level higher; routed like the other rounds.
+$(PNR_ECO8_REPAIR_ODB): flow/eco_repair_late.tcl flow/eco_late_ports.tcl flow/port_registers_scan.tcl flow/eco_port_clock.tcl \
+  flow/port_registers.tcl flow/eco_setup_moves.tcl flow/eco_repair_nolp.tcl flow/eco_repair_rc.tcl flow/eco_repair.tcl \
+  flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO7_ODB) pnr-force
+	$(call pnr_stage,9_eco8_repair,flow/eco_repair_late.tcl,PNR_ECO_INPUT=9_eco7 PNR_ECO_STAGE=9_eco8 $(PNR_ECO_SETUP_ENV))
+
+$(PNR_ECO8_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO8_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco8_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco8)
+else
+$(error PNR_ECO8_KIND is "$(PNR_ECO8_KIND)", not tie or ports)
+endif
 
 $(PNR_ECO8_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO8_ROUTE_ODB) pnr-force
 	$(call pnr_stage,9_eco8,flow/eco.tcl,PNR_ECO_STAGE=9_eco8 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
+
+# NINTH ROUND
+# The base trims its clock tree's ends into the specification's skew (flow/eco_repair_trim.tcl);
+# the final revision runs its eighth round again on that round's routed result
+# (flow/eco_repair_late.tcl).
+PNR_ECO9_REPAIR_ODB = $(PNR_DIR)/9_eco9_repair.odb
+PNR_ECO9_ROUTE_ODB = $(PNR_DIR)/9_eco9_route.odb
+PNR_ECO9_ODB = $(PNR_DIR)/9_eco9.odb
+ifeq ($(PNR_ECO8_KIND),tie)
+$(PNR_ECO9_REPAIR_ODB): flow/eco_repair_trim.tcl flow/eco_clock_trim.tcl flow/eco_late_ports.tcl flow/port_registers_scan.tcl \
+  flow/eco_port_clock.tcl flow/port_registers.tcl flow/eco_repair_nolp.tcl flow/eco_repair_rc.tcl flow/eco_repair.tcl \
+  flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO8_ODB) pnr-force
+	$(call pnr_stage,9_eco9_repair,flow/eco_repair_trim.tcl,PNR_ECO_INPUT=9_eco8 PNR_ECO_STAGE=9_eco9 $(PNR_ECO_SETUP_ENV))
+else
+$(PNR_ECO9_REPAIR_ODB): flow/eco_repair_late.tcl flow/eco_late_ports.tcl flow/port_registers_scan.tcl flow/eco_port_clock.tcl \
+  flow/port_registers.tcl flow/eco_setup_moves.tcl flow/eco_repair_nolp.tcl flow/eco_repair_rc.tcl flow/eco_repair.tcl \
+  flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO8_ODB) pnr-force
+	$(call pnr_stage,9_eco9_repair,flow/eco_repair_late.tcl,PNR_ECO_INPUT=9_eco8 PNR_ECO_STAGE=9_eco9 $(PNR_ECO_SETUP_ENV))
+endif
+
+$(PNR_ECO9_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO9_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco9_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco9)
+
+$(PNR_ECO9_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO9_ROUTE_ODB) pnr-force
+	$(call pnr_stage,9_eco9,flow/eco.tcl,PNR_ECO_STAGE=9_eco9 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
+
+# TENTH AND ELEVENTH ROUNDS
+# The base's tenth and eleventh rounds each trim its tree once more, after diodes at the pins that
+# the round before's antenna report marks (flow/eco_repair_trim_diodes.tcl), on that round's
+# routed result: its routing moves a few sinks out of the window again.
+PNR_ECO10_REPAIR_ODB = $(PNR_DIR)/9_eco10_repair.odb
+PNR_ECO10_ROUTE_ODB = $(PNR_DIR)/9_eco10_route.odb
+PNR_ECO10_ODB = $(PNR_DIR)/9_eco10.odb
+$(PNR_ECO10_REPAIR_ODB): flow/eco_repair_trim_diodes.tcl flow/eco_clock_trim.tcl flow/eco_late_ports.tcl flow/eco_pin_diodes.tcl \
+  flow/port_registers_scan.tcl flow/eco_port_clock.tcl flow/port_registers.tcl flow/eco_repair_nolp.tcl flow/eco_repair_rc.tcl \
+  flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO9_ODB) pnr-force
+	$(call pnr_stage,9_eco10_repair,flow/eco_repair_trim_diodes.tcl,PNR_ECO_INPUT=9_eco9 PNR_ECO_STAGE=9_eco10 \
+	  PNR_DIODE_REPORT=$(PNR_DIR)/reports/9_eco9_antenna.rpt $(PNR_ECO_SETUP_ENV))
+
+$(PNR_ECO10_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO10_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco10_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco10)
+
+$(PNR_ECO10_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO10_ROUTE_ODB) pnr-force
+	$(call pnr_stage,9_eco10,flow/eco.tcl,PNR_ECO_STAGE=9_eco10 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
+
+PNR_ECO11_REPAIR_ODB = $(PNR_DIR)/9_eco11_repair.odb
+PNR_ECO11_ROUTE_ODB = $(PNR_DIR)/9_eco11_route.odb
+PNR_ECO11_ODB = $(PNR_DIR)/9_eco11.odb
+$(PNR_ECO11_REPAIR_ODB): flow/eco_repair_trim_diodes.tcl flow/eco_clock_trim.tcl flow/eco_late_ports.tcl flow/eco_pin_diodes.tcl \
+  flow/port_registers_scan.tcl flow/eco_port_clock.tcl flow/port_registers.tcl flow/eco_repair_nolp.tcl flow/eco_repair_rc.tcl \
+  flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO10_ODB) pnr-force
+	$(call pnr_stage,9_eco11_repair,flow/eco_repair_trim_diodes.tcl,PNR_ECO_INPUT=9_eco10 PNR_ECO_STAGE=9_eco11 \
+	  PNR_DIODE_REPORT=$(PNR_DIR)/reports/9_eco10_antenna.rpt $(PNR_ECO_SETUP_ENV))
+
+$(PNR_ECO11_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO11_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco11_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco11)
+
+$(PNR_ECO11_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO11_ROUTE_ODB) pnr-force
+	$(call pnr_stage,9_eco11,flow/eco.tcl,PNR_ECO_STAGE=9_eco11 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 
 # PNR_FINAL_INPUT names the stage whose database the final stage fills: the base's eighth ECO
 # round's (the final revision's seventh, flow/final.mk). After the seventh round the base's
@@ -309,6 +385,15 @@ eco7: $(PNR_ECO7_ODB)
 eco8-repair: $(PNR_ECO8_REPAIR_ODB)
 eco8-route: $(PNR_ECO8_ROUTE_ODB)
 eco8: $(PNR_ECO8_ODB)
+eco9-repair: $(PNR_ECO9_REPAIR_ODB)
+eco9-route: $(PNR_ECO9_ROUTE_ODB)
+eco9: $(PNR_ECO9_ODB)
+eco10-repair: $(PNR_ECO10_REPAIR_ODB)
+eco10-route: $(PNR_ECO10_ROUTE_ODB)
+eco10: $(PNR_ECO10_ODB)
+eco11-repair: $(PNR_ECO11_REPAIR_ODB)
+eco11-route: $(PNR_ECO11_ROUTE_ODB)
+eco11: $(PNR_ECO11_ODB)
 final: $(PNR_FINAL_ODB)
 gds: $(PNR_FINAL_GDS)
 

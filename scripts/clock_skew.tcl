@@ -81,9 +81,17 @@ if {$macro_count != 12 || [dict size $arrival] < 6000} {
 }
 
 # PORT REGISTERS
-# Registers that capture from a buffer-manager or uplink input, or launch to such an output.
-source flow/port_registers.tcl
-set port_registers [port_register_clock_pins $sinks]
+# The registers on a port path of core_clk, as sign-off counts them: those in the timing fan-out of
+# a buffer-manager, uplink or core_clk scan input, or in the fan-in of such an output, in function
+# mode (flow/port_registers_scan.tcl). The SRAMs are no port registers.
+source flow/port_registers_scan.tcl
+set register_sinks {}
+dict for {name pin} $sinks {
+  if {![string match *u_macro/clk* $name]} {
+    dict set register_sinks $name $pin
+  }
+}
+set port_registers [port_register_clock_pins_all $register_sinks]
 puts "port registers: [dict size $port_registers]"
 if {[dict size $port_registers] < 50} {
   puts "FAIL port_registers: too few registers found on the buffer manager and uplink ports"
