@@ -12,9 +12,9 @@ Figures marked "run 16" come from the routed base of run 16 (Runs, record 14). T
 ``make signoff-base`` fills, streams and signs off is that of the base's eighth ECO round (Runs,
 records 21 to 24), which keeps run 16's outline, pins, grid and macro placement and changes some
 hundreds of cells and nets; the insertion delays, the clock table, the IR figure and the open items
-below are that round's, from the closing run of Runs, record 24; the pin and strap figures are run
-16's, which no round moves. The final revision's figures are from its seventh ECO round (Runs,
-records 23 and 24).
+below are that round's, from the closing runs of Runs, records 24 and 25 (the same database and
+figures); the pin and strap figures are run 16's, which no round moves. The final revision's
+figures are from its ninth ECO round (Runs, record 25).
 
 
 Size and orientation
@@ -459,8 +459,8 @@ antenna areas concerns the views alone.
      - none on the signal pins of shaper.lef
      - views of the eighth ECO round (Runs, record 24)
    * - final revision
-     - setup -0.014 ns at ss (1 of 14,852 endpoints), hold met; one pin over the slew limit at ss
-       (``wire16141/A``, 1.716 ns); clock skew 1.295 ns at ss with 18 port registers over 0.5 ns
-       from the mean in sign-off (worst 0.825 ns, the late side); no antenna net; the same
-       outline, pins and met5 straps as the base ([frozen] passes)
-     - seventh ECO round (Runs, record 24)
+     - setup +0.077 ns at ss and hold +0.052 ns at ff are met, no pin is over a slew, load or
+       fanout limit, no antenna net, port registers within 0.439 ns of the mean at ss; clock skew
+       1.402 ns at ss and 0.867 ns at tt against 0.7 ns (latest sink contract 0's SRAM clock pin);
+       the same outline, pins and met5 straps as the base ([frozen] passes)
+     - ninth ECO round (Runs, record 25)

@@ -12,62 +12,58 @@ constant-rate catch-up.
 
 The picture is the routed base revision that `make signoff-base` signs off: run 16's layout after
 its eighth ECO round (`make picture` on the final stage's database, which fills `9_eco8`; runs,
-record 24; [runs/](runs/runs.rst)): contract 0..2 and the queue in the north row, state A, state B,
+records 24 and 25; [runs/](runs/runs.rst)): contract 0..2 and the queue in the north row, state A, state B,
 the wheel and the two link memories in the south row, the scheduler and queue logic in the channel
 between them. [runs/congestion.png](runs/congestion.png) is the global router's usage map of the
 global-route stage.
 
 ## Targets and results
 
-Base figures are from the closing run (runs, record 24): `make signoff`, started unattended on an
-empty build/ at commit 3bc06aa, built both layouts; its base chain stopped in the new eighth ECO
-round's first stage, which was mended at commit 019245e, and `make signoff-base` at that commit
-found every earlier stage unchanged, ran the eighth round, the final stage, the own checks
-(`make own-checks-base`) and the sign-off run (`signoff run signoff/shaper.toml --record`). The
-database is run 16's layout after eight repair rounds on its extracted wires, a clock stage and a
-diode stage, each routing only what it changed among the kept wires (`9_eco8`). Timing at ss_100C_1v60 rests partly on the SRAMs' typical-only
+Figures are from the closing run (runs, record 25): `make signoff` at commit 0ed356a, started
+unattended on an empty build/ on a new machine, built both revisions to GDS and ran each one's own
+checks (`make own-checks-base`, `own-checks-final`) and sign-off run (`signoff run ... --record`)
+in 4 h 35 min. The base's database is run 16's layout after eight repair rounds on its extracted
+wires, a clock stage and a diode stage, each routing only what it changed among the kept wires
+(`9_eco8`); it and every base figure equal those of record 24. Timing at ss_100C_1v60 rests partly on the SRAMs' typical-only
 views, so every slack that crosses an SRAM arc is an estimate.
 
 | target (the specification's) | base | run |
 |---|---|---|
-| 75 MHz at ss, 1.60 V, 100 C, 0.4 ns setup uncertainty, 5% OCV | met: WNS +0.065 ns (flow's extraction +0.038 ns; fourth ECO round +0.046 ns; run 16 -0.697 ns) | signoff slack, record 24 |
-| hold at every corner, 50 ps uncertainty | met: +0.049 ns at ff, +0.085 ns at tt, +0.259 ns at ss (run 16: -0.058 ns at ff) | signoff slack, record 24 |
+| 75 MHz at ss, 1.60 V, 100 C, 0.4 ns setup uncertainty, 5% OCV | met: WNS +0.065 ns (flow's extraction +0.038 ns; fourth ECO round +0.046 ns; run 16 -0.697 ns) | signoff slack, record 25 |
+| hold at every corner, 50 ps uncertainty | met: +0.049 ns at ff, +0.085 ns at tt, +0.259 ns at ss (run 16: -0.058 ns at ff) | signoff slack, record 25 |
 | one departure and one arrival per slot (15.0 per us each) | 15.0 and 15.0 per us | signoff bench, workload run |
 | about 33,000 cells (FIFO depth 16..48) | 29,816 standard cells at FIFO depth 48 | signoff size |
 | 46% utilization (final), about 43% (base), outline about 4:1 | 15.7% at placement in a 4,161.16 x 1,188.64 um core (3.50:1), die 5,038,420 um2 against the goal of 3,900,000 um2: not met (runs 14 and 15, finding R17) | floorplan check and signoff goals |
-| core clock skew within 0.7 ns, port registers within 0.5 ns of the mean | skew 1.055 ns at ss (not met), 0.545 ns at tt, 0.334 ns at ff; port registers within 0.352 ns of the mean at ss (met; fourth round 0.529 ns), 0.190 ns at tt, 0.115 ns at ff | `make clock-check` and signoff clocks, record 24 |
-| clock-pin slew at tt within 150 ps | met on every register clock pin (worst 137.5 ps) | signoff clocks, record 24 |
-| static IR drop within 3% per rail, 3 mW per SRAM | 0.662% (11.9 mV) at 79.3 mW on the workload run, fed at the 40 met5 strap ends of each rail (estimate: the SRAMs' power is their Liberty's and the 3 mW each) | signoff ir, record 24 |
-| signals on met1 to met4, power on met4 with met5 straps | held by the floorplan check; DRC, routing check and LVS pass | signoff, record 24 |
-| slew, load and antennas on the routed wires | met: no pin over a slew, load or fanout limit at any corner, no net over the antenna rule (fourth round: 1 load and 24 antenna nets; run 16: 230, 34 and 123) | signoff electrical and antenna, record 24 |
-| pins: buffer manager north, uplink egress south, register port, scan and clocks west, none east | held by the floorplan check | floorplan check, record 24 |
-| testbench on RTL | 16 of 16 items pass | signoff bench, record 24 |
-| mutants (85% of 30, 70% of 20 in control logic) | all caught (100% and 100% in control logic) | signoff mutants, record 24 |
-| coverage, 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff coverage, record 24 |
-| gate-level runs | 24 of 24 items pass: all runs on the synthesized and the routed netlist | signoff gatesim, record 24 |
-| netlist against the RTL | the rtl check passes (7 of 7) | signoff rtl, record 24 |
+| core clock skew within 0.7 ns, port registers within 0.5 ns of the mean | skew 1.055 ns at ss (not met), 0.545 ns at tt, 0.334 ns at ff; port registers within 0.352 ns of the mean at ss (met; fourth round 0.529 ns), 0.190 ns at tt, 0.115 ns at ff; the clock trim rounds, not yet in the base's chain, gave 0.682 ns at ss in a scratch run (record 25) | `make clock-check` and signoff clocks, record 25 |
+| clock-pin slew at tt within 150 ps | met on every register clock pin (worst 137.5 ps) | signoff clocks, record 25 |
+| static IR drop within 3% per rail, 3 mW per SRAM | 0.662% (11.9 mV) at 79.3 mW on the workload run, fed at the 40 met5 strap ends of each rail (estimate: the SRAMs' power is their Liberty's and the 3 mW each) | signoff ir, record 25 |
+| signals on met1 to met4, power on met4 with met5 straps | held by the floorplan check; DRC, routing check and LVS pass | signoff, record 25 |
+| slew, load and antennas on the routed wires | met: no pin over a slew, load or fanout limit at any corner, no net over the antenna rule (fourth round: 1 load and 24 antenna nets; run 16: 230, 34 and 123) | signoff electrical and antenna, record 25 |
+| pins: buffer manager north, uplink egress south, register port, scan and clocks west, none east | held by the floorplan check | floorplan check, record 25 |
+| testbench on RTL | 16 of 16 items pass | signoff bench, record 25 |
+| mutants (85% of 30, 70% of 20 in control logic) | all caught (100% and 100% in control logic) | signoff mutants, record 25 |
+| coverage, 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff coverage, record 25 |
+| gate-level runs | 24 of 24 items pass: all runs on the synthesized and the routed netlist | signoff gatesim, record 25 |
+| netlist against the RTL | the rtl check passes (7 of 7) | signoff rtl, record 25 |
 | E path at most 80% of the period after placement | 88% into the scheduler's stage 3 (1.195 ns of slack) and 80% from it (not met) | run 16 |
-| scan: full scan, chains by location, flushed on the final netlist | 8 chains of 952 to 953 flops on core_clk and 78 on mgmt_clk; the flush passes (8 of 8) | `make scan-flush`, record 24 |
-| no control output unknown after reset (four-state simulation) | 7 of 7 outputs known | `make reset-xcheck`, record 24 |
-| hand-off views | GDS, LEF, Liberty at ss, tt and ff (one corner a session), netlists with and without supplies, SPEF per corner, SDC per mode and pin file build; 59 of 59 checks | `make views`, record 24 |
+| scan: full scan, chains by location, flushed on the final netlist | 8 chains of 952 to 953 flops on core_clk and 78 on mgmt_clk; the flush passes (8 of 8) | `make scan-flush`, record 25 |
+| no control output unknown after reset (four-state simulation) | 7 of 7 outputs known | `make reset-xcheck`, record 25 |
+| hand-off views | GDS, LEF, Liberty at ss, tt and ff (one corner a session), netlists with and without supplies, SPEF per corner, SDC per mode and pin file build; 59 of 59 checks | `make views`, record 25 |
 
 ## Status
 
-Nothing is signed off: no run has given SIGNOFF PASS. The closing run (runs, record 24) rebuilt both revisions to GDS from
-an empty build/: `make signoff` at commit 3bc06aa, and `make signoff-base` at commit 019245e for the
-base's eighth round, after `make signoff`'s base chain had stopped in that round's first stage.
+Nothing is signed off: no run has given SIGNOFF PASS. The closing run (runs, record 25), one
+unattended `make signoff` at commit 0ed356a from an empty build/, rebuilt both revisions to GDS.
 
-The base ends in SIGNOFF OPEN: 28 checks pass, and the only open item is the die area goal. Setup and hold are met at every corner, no pin
-is over a slew, load or fanout limit, and the port registers lie within 0.5 ns of the mean clock
-arrival. No net breaks the antenna rule since the eighth round routed the last one (`net27`,
-contract 1's unused read clock tie) with a met4 jumper at the pin. Open, listed in signoff/pending
-with its figure: the die area goal. The project's own checks pass 11 of 12 on the base; the clock check fails on
-skew (1.055 ns at ss), listed with the project's other misses (utilization and the E path).
-
-The final revision ends in SIGNOFF OPEN: 26 checks pass; open, each in signoff/pending: slack
-(-0.014 ns at ss, one endpoint), electrical (one pin at 1.716 ns of slew against 1.5 ns), clocks (18
-port registers up to 0.825 ns from the mean at ss) and the die area goal. Its own checks pass 11 of
-12 (the clock check fails on skew and port registers).
+Both revisions end in SIGNOFF OPEN with the die area goal as the only open item (base: 28 checks
+pass; final revision: 29). On each, setup and hold are met at every corner, no pin is over a slew,
+load or fanout limit, no net breaks the antenna rule, every port register lies within 0.5 ns of the
+mean clock arrival and every register clock pin within 150 ps of slew at tt. Open, listed in
+signoff/pending with its figure: the die area goal (finding R17). The project's own checks pass 11
+of 12 on each revision; the clock check fails on skew (base 1.055 ns at ss; final revision
+1.402 ns at ss and 0.867 ns at tt, against 0.7 ns), listed with the project's other misses
+(utilization and the E path). The release runs (`signoff run ... --release`) end in SIGNOFF FAIL
+on the die area goal alone (base 29 checks pass, final revision 30).
 
 RTL freeze: the base's RTL was frozen at commit a45f788. Two changes followed, each for a reason
 from a report: the registered correction candidate (run 13's setup misses) and synthesis without
@@ -100,25 +96,36 @@ Closed since run 13:
   repair_antennas, which stopped with signal 11 (record 23).
 - Antennas on the base to none: the eighth round routes the last tie net with its long run on met2
   and a met4 jumper at the pin (record 24).
-- The closing run from an empty build/ (record 24), though not as one unattended `make signoff`:
-  its base chain stopped in the eighth round and was finished by `make signoff-base` after a fix.
+- The closing run from an empty build/ as one unattended `make signoff` (record 25; record 24's
+  base chain had stopped in the eighth round).
+- The final revision's setup, slew pin and late port registers (record 25): its eighth and ninth
+  rounds give a setup miss on a hold delay cell a faster one, the launch of a setup miss an earlier
+  clock, a slew-missing net a buffer at its driver, and each late port register its clock from one
+  or two tree levels higher (a leaf moved up, or a clock tap beside the register); sign-off then
+  passes slack (+0.077 ns), electrical and clocks. The own port-register list counts the scan ports,
+  as sign-off does (1,126 registers).
 
 Open:
 - Utilization and outline (design review, finding R17): 15.7% at placement in run 13's outline, and
   the die is 29% over its goal. Two new floorplans at the die bound overflowed at global route
   (runs 14 and 15), so the outline stands.
-- Clock skew at ss: 1.055 ns on the base and 1.295 ns on the final revision against
-  0.7 ns. The spread grows with the 6 to 7 ns insertion delay of the trunk along the channel; the
-  clock stage and the later hold repairs moved arrivals, and no stage balances them after (leaf
-  balancing on record 19's database made setup worse).
+- Clock skew at ss: 1.055 ns on the base and 1.402 ns on the final revision (0.867 ns at tt)
+  against 0.7 ns. The spread grows with the 6 to 7 ns insertion delay of the trunk along the
+  channel; the clock stage and the later hold repairs moved arrivals. On the base, three clock trim
+  rounds (`make eco9` to `eco11`: the tree's late subtrees moved a level up, early ones behind
+  clock delay cells) gave 0.682 ns at ss, 0.416 ns at tt and 0.265 ns at ff in a scratch run on a
+  copy of the closing run's `9_eco8`, with setup +0.054 ns, hold +0.046 ns and no pin or antenna
+  net over a limit on the flow's extraction (record 25); that database has had no sign-off run, so
+  the base's chain still ends at `9_eco8`. The final revision's latest sink is contract 0's SRAM
+  clock pin, which no round moves.
 - The E path takes 88% of the period after placement against 80%: the 1.5 ns slew limit leaves weak
   drivers on the stage-2 adders, and placement repairs no setup. The final revision's tolerance
   select lies on the same path (92% into stage 3 and 86% from it at its density of 0.45).
 - A parked list that finds the list queue full waits one more turn of the wheel, up to 576 slots
   past the starvation bound (509 measured), never early.
-- The final revision: setup, one slew pin and its port registers' late side (section "Final
-  revision"). OpenROAD's repair_timing -setup stopped with signal 11 on its fifth-round database in
-  every move, so its sixth and seventh rounds repair slew, load and hold only (record 23).
+- OpenROAD's repair_timing -setup stopped with signal 11 on the final revision's fifth-round
+  database in every move, so its sixth to ninth rounds repair setup only by their own edits
+  (record 23 and 25).
 - Every open item stands in signoff/pending with its figure.
 
 ## Final revision
@@ -131,33 +138,32 @@ modelled (14 model cases), reviewed (design review, R24 to R30) and written as p
 Its layout runs the base's stage scripts on the final netlist (`make final-droute` and so on) with
 the base's floorplan script, at a placement density of 0.45, through flow/stage_hook.tcl, which
 moves cells off the SRAMs and into the core before each legalization (record 17). Run 19 routed it
-in the base's outline, and seven ECO rounds followed on its extracted wires (records 20 to 23), as
-on the base, except that its sixth and seventh rounds leave out the setup repair, which stopped
-with signal 11 in OpenROAD on its fifth round's database (record 23). The final stage fills the
-seventh round's database. The figures below are from `make signoff` at commit 3bc06aa from an empty
-build/ (record 24): its sign-off run (`signoff run signoff/shaper_final.toml --record`) and own
-checks (`make own-checks-final`). The picture above is that database (`make final-picture`,
-record 24). [runs/final_congestion.png](runs/final_congestion.png)
+in the base's outline, and nine ECO rounds followed on its extracted wires (records 20 to 25), the
+first seven as on the base, except that its sixth and seventh rounds leave out the setup repair,
+which stopped with signal 11 in OpenROAD on its fifth round's database (record 23); its eighth and
+ninth rounds are its own (flow/eco_repair_late.tcl, record 25). The final stage fills the ninth
+round's database. The figures below are from `make signoff` at commit 0ed356a from an empty build/
+(record 25): its sign-off run (`signoff run signoff/shaper_final.toml --record`) and own checks
+(`make own-checks-final`). The picture above is that database (`make final-picture`, record 25). [runs/final_congestion.png](runs/final_congestion.png)
 is the usage map of run 19's global-route stage.
 
 | target (the specification's) | final revision | run |
 |---|---|---|
-| about 36,000 cells at synthesis | 33,196 standard cells | signoff size, record 24 |
-| testbench, mutants, coverage | every bench run passes (16 of 16 items, the base's runs and the catch-up runs); all mutants caught; 99.7% of lines, 98.7% of branches | signoff, record 24 |
-| the base's outline, pins, pin order and met5 grid | [frozen] 5 of 5 against the base's final database | signoff frozen, record 24 |
-| 75 MHz at ss | WNS -0.014 ns, 1 of 14,852 endpoints, from the slot timer's clear count to the parity report's error index through a hold delay cell (not met; first ECO round -0.904 ns, run 19 -4.349 ns) | signoff slack, record 24 |
-| hold at every corner | met: +0.052 ns at ff, +0.131 ns at tt, +0.363 ns at ss | signoff slack, record 24 |
-| slew, load, antennas | one pin over the 1.5 ns slew limit at ss (`wire16141/A`, 1.716 ns; not met), no pin over its load, no antenna net (first ECO round: 16, 4 and 220) | signoff electrical and antenna, record 24 |
-| clock skew, port registers, clock-pin slew | sign-off: 18 of 1,126 port registers over 0.5 ns from the mean at ss (worst 0.825 ns, late; not met), clock-pin slew at most 139.6 ps at tt (met); clock check: skew 1.295 ns at ss and 0.800 ns at tt (not met), 0.505 ns at ff, port registers up to 0.780 ns from the mean at ss (not met) | signoff clocks and `make clock-check`, record 24 |
+| about 36,000 cells at synthesis | 33,196 standard cells | signoff size, record 25 |
+| testbench, mutants, coverage | every bench run passes (16 of 16 items, the base's runs and the catch-up runs); all mutants caught; 99.7% of lines, 98.7% of branches | signoff, record 25 |
+| the base's outline, pins, pin order and met5 grid | [frozen] 5 of 5 against the base's final database | signoff frozen, record 25 |
+| 75 MHz at ss | met: WNS +0.077 ns (flow's extraction +0.077 ns; seventh ECO round -0.014 ns, first -0.904 ns, run 19 -4.349 ns) | signoff slack, record 25 |
+| hold at every corner | met: +0.052 ns at ff, +0.077 ns at tt, +0.364 ns at ss | signoff slack, record 25 |
+| slew, load, antennas | met: no pin over a slew, load or fanout limit at any corner, no antenna net (seventh ECO round: one slew pin; first: 16, 4 and 220) | signoff electrical and antenna, record 25 |
+| clock skew, port registers, clock-pin slew | sign-off: port registers within 0.439 ns of the mean at ss, 0.260 ns at tt, 0.153 ns at ff (met; seventh round 18 over, worst 0.825 ns), clock-pin slew at most 139.6 ps at tt (met); clock check: skew 1.402 ns at ss and 0.867 ns at tt (not met), 0.555 ns at ff | signoff clocks and `make clock-check`, record 25 |
 | 46% utilization in the base's outline | 16.8% (not met, finding R17) | floorplan check, run 19 |
 | E path at most 80% of the period after placement | 92% into stage 3 and 86% from it (not met) | run 19 |
-| DRC, LVS, rtl, gate-level runs, IR drop | pass; IR drop 0.652% (11.7 mV) at 81.6 mW on the workload run (estimate, as for the base) | signoff, record 24 |
-| scan flush, reset check, views | 8 of 8, 7 of 7, 59 of 59; own checks 11 of 12 (the clock check fails) | own checks, record 24 |
+| DRC, LVS, rtl, gate-level runs, IR drop | pass; IR drop 0.653% (11.7 mV) at 81.6 mW on the workload run (estimate, as for the base) | signoff, record 25 |
+| scan flush, reset check, views | 8 of 8, 7 of 7, 59 of 59; own checks 11 of 12 (the clock check fails) | own checks, record 25 |
 
 The release is not done: neither revision signs off, and no commit is tagged v1.0. The release runs
-on the closing run's databases (`signoff run ... --release`, runs, record 24) end in SIGNOFF FAIL:
-the base on the die area goal alone (29 checks pass), the final revision on slack, clocks,
-electrical and the die area goal (27 pass). A catch-up
+on the closing run's databases (`signoff run ... --release`, runs, record 25) end in SIGNOFF FAIL
+on the die area goal alone: the base with 29 checks passing, the final revision with 30. A catch-up
 flow conforms on the line to its sustained contract with twice its tolerance (design review,
 R24), which the customer must confirm.
 
@@ -174,7 +180,7 @@ routing and the ECO), so that runs repeat.
 |---|---|
 | `make ci` | the CI run: model cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan to placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed point check, each with its bad-input test |
 | `make synth` | ORFS synthesis into build/synth/ |
-| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco-route`, `eco`, `eco2-repair`, `eco2-route`, `eco2`, `clock-round`, `eco3-repair`, `eco3-route`, `eco3`, `diodes`, `eco4-repair`, `eco4-route`, `eco4`, `eco5-repair`, `eco5-route`, `eco5`, `diodes2`, `eco6-repair`, `eco6-route`, `eco6`, `eco7-repair`, `eco7-route`, `eco7`, `eco8-repair`, `eco8-route`, `eco8`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes; the ECO rounds repair on the extracted wires of the database before them and route what they changed among the kept wires: the clock stage copies or moves slow clock drivers, the diode stage puts in diodes after routing, the fourth round repairs on calibrated wire estimates, the fifth first delays early port registers' clocks, buffers SRAM read data pins near their load limit and copies clock drivers still over their slew limit, the sixth puts diodes at the pins that the antenna report marks, the seventh a buffer and a diode at each pin still over the rule, and the eighth routes each tie net still over the rule with a met4 jumper at the pin (`diodes2`, on which repair_antennas stops with signal 11, is not on the way to the final stage); the final stage fills the eighth round's database on the base and the seventh's on the final revision (`PNR_FINAL_INPUT`) |
+| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco-route`, `eco`, `eco2-repair`, `eco2-route`, `eco2`, `clock-round`, `eco3-repair`, `eco3-route`, `eco3`, `diodes`, `eco4-repair`, `eco4-route`, `eco4`, `eco5-repair`, `eco5-route`, `eco5`, `diodes2`, `eco6-repair`, `eco6-route`, `eco6`, `eco7-repair`, `eco7-route`, `eco7`, `eco8-repair`, `eco8-route`, `eco8`, `eco9` ... `eco11`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes; the ECO rounds repair on the extracted wires of the database before them and route what they changed among the kept wires: the clock stage copies or moves slow clock drivers, the diode stage puts in diodes after routing, the fourth round repairs on calibrated wire estimates, the fifth first delays early port registers' clocks, buffers SRAM read data pins near their load limit and copies clock drivers still over their slew limit, the sixth puts diodes at the pins that the antenna report marks, the seventh a buffer and a diode at each pin still over the rule, and the eighth routes each tie net still over the rule with a met4 jumper at the pin (`diodes2`, on which repair_antennas stops with signal 11, is not on the way to the final stage); the base's ninth to eleventh rounds trim the clock tree's ends (not on the way to its final stage); the final revision's eighth and ninth give setup misses faster delay cells and earlier launch clocks, slew misses a buffer and late port registers an earlier clock; the final stage fills the eighth round's database on the base and the ninth's on the final revision (`PNR_FINAL_INPUT`) |
 | `make views`, `views-check-bad` | the hand-off views of the base from its routed database into build/pnr/views/, with their check and its bad-input test |
 | `make floorplan-check` | the floorplan and scan check on the placed database |
 | `make power-sources-check`, `power-sources-update` | the IR feed points of signoff/shaper.toml against the grid database, and their rewrite |
@@ -182,7 +188,7 @@ routing and the ECO), so that runs repeat.
 | `make scan-flush reset-xcheck` | the scan shift simulation through every chain and the four-state reset check |
 | `make picture`, `final-picture` | runs/layout.png and runs/congestion.png, and the final revision's runs/final_layout.png and runs/final_congestion.png |
 | `make signoff` | both revisions to GDS from a clean checkout, their layouts side by side, then for each revision, the two side by side: the project's own checks (scan flush, reset check, clock check, floorplan and scan check, IR feed points, views), each with its bad-input test, on its final netlist and database, and its whole sign-off run with `--record`; `make signoff-base` and `signoff-final` do one revision, `make own-checks-base` and `own-checks-final` only its own checks |
-| `make final-sources`, `final-synth`, `final-place` ... `final-eco`, `final-eco2`, `final-eco3`, `final-diodes`, `final-eco4`, `final-eco5`, `final-diodes2`, `final-eco6`, `final-eco7`, `final-gds`, `final-views` | the final revision's patched copy, its synthesis, its layout stages into build/final/pnr/ (run through flow/stage_hook.tcl) and its views |
+| `make final-sources`, `final-synth`, `final-place` ... `final-eco`, `final-eco2`, `final-eco3`, `final-diodes`, `final-eco4`, `final-eco5`, `final-diodes2`, `final-eco6`, `final-eco7`, `final-eco8`, `final-eco9`, `final-gds`, `final-views` | the final revision's patched copy, its synthesis, its layout stages into build/final/pnr/ (run through flow/stage_hook.tcl) and its views |
 
 The test command that CI calls is `bash .ci/run`, which runs `make ci`.
 
