@@ -42,15 +42,15 @@ diff -ruN a/rtl/shaper.sv b/rtl/shaper.sv
    );
  
    // MEMORY PORTS
-@@ -482,6 +496,7 @@
+@@ -480,6 +494,7 @@
    logic                   still_backlogged;
    logic                   dep_go;
    logic [2:0]             dep_class;
 +  logic                   reanchored;
    logic                   dep_idle;
-   logic [15:0]            dep_eligible;
    logic                   dep_link_read;
-@@ -490,6 +505,7 @@
+   logic [HANDLE_BITS-1:0] dep_link_addr;
+@@ -487,6 +502,7 @@
    logic                   corr_valid;
    logic [FLOW_BITS-1:0]   corr_flow;
    logic [15:0]            corr_slot;
@@ -58,15 +58,15 @@ diff -ruN a/rtl/shaper.sv b/rtl/shaper.sv
    logic                   bg_corr_take;
    logic                   dep_queue_error;
    logic                   dep_link_error;
-@@ -513,6 +529,7 @@
+@@ -510,6 +526,7 @@
      .still_backlogged   (still_backlogged),
      .dep_go             (dep_go),
      .dep_class          (dep_class),
 +    .dep_reanchored     (reanchored),
      .dep_idle           (dep_idle),
-     .dep_eligible       (dep_eligible),
      .queue_read         (dep_queue_read),
-@@ -534,6 +551,7 @@
+     .queue_write        (dep_queue_write),
+@@ -530,6 +547,7 @@
      .corr_valid         (corr_valid),
      .corr_flow          (corr_flow),
      .corr_slot          (corr_slot),
@@ -74,7 +74,7 @@ diff -ruN a/rtl/shaper.sv b/rtl/shaper.sv
      .corr_take          (bg_corr_take),
      .egress_push        (egress_push),
      .egress_data        (egress_data),
-@@ -557,6 +575,7 @@
+@@ -553,6 +571,7 @@
    op_kind_t             bg_kind;
    logic [FLOW_BITS-1:0] bg_flow;
    logic [15:0]          bg_aux;
@@ -82,7 +82,7 @@ diff -ruN a/rtl/shaper.sv b/rtl/shaper.sv
    logic                 tail_read;
    logic [FLOW_BITS-1:0] tail_read_flow;
    logic                 dep_next_load;
-@@ -622,10 +641,13 @@
+@@ -618,10 +637,13 @@
      .still_backlogged     (still_backlogged),
      .arr_activate         (arr_activate),
      .arr_fast             (arr_fast),
@@ -95,8 +95,8 @@ diff -ruN a/rtl/shaper.sv b/rtl/shaper.sv
 +    .reanchored           (reanchored),
      .dep_merge            (dep_merge),
      .dep_idle             (dep_idle),
-     .dep_eligible         (dep_eligible),
-@@ -688,6 +710,27 @@
+     .recheck_done         (recheck_done),
+@@ -683,6 +705,27 @@
      .parity_error_index   (eligibility_error_index)
    );
  
@@ -133,9 +133,9 @@ diff -ruN a/rtl/shaper_departure.sv b/rtl/shaper_departure.sv
    input  logic [2:0]             dep_class,          // c3
 +  input  logic                   dep_reanchored,     // c3
    input  logic                   dep_idle,           // c4
-   input  logic [15:0]            dep_eligible,       // c4
  
-@@ -47,6 +48,7 @@
+   // queue and link memories
+@@ -46,6 +47,7 @@
    output logic                   corr_valid,
    output logic [FLOW_BITS-1:0]   corr_flow,
    output logic [15:0]            corr_slot,
@@ -143,7 +143,7 @@ diff -ruN a/rtl/shaper_departure.sv b/rtl/shaper_departure.sv
    input  logic                   corr_take,
  
    // egress FIFO and south port
-@@ -218,8 +220,9 @@
+@@ -217,8 +219,9 @@
    end
  
    // SHADOW OF THE EGRESS PATH
@@ -155,7 +155,7 @@ diff -ruN a/rtl/shaper_departure.sv b/rtl/shaper_departure.sv
    logic [POINTER_BITS-1:0] alloc_pointer;
    logic [POINTER_BITS-1:0] accept_pointer;
    logic [POINTER_BITS-1:0] retire_pointer;
-@@ -227,6 +230,7 @@
+@@ -226,6 +229,7 @@
    logic [FLOW_BITS-1:0]    entry_flow [SHADOW];
    logic [15:0]             entry_popped [SHADOW];
    logic [15:0]             entry_accepted [SHADOW];
@@ -163,7 +163,7 @@ diff -ruN a/rtl/shaper_departure.sv b/rtl/shaper_departure.sv
    logic [SHADOW-1:0]       entry_accept_done;
    logic                    head_accepted;
    logic                    head_late;
-@@ -245,17 +249,21 @@
+@@ -244,17 +248,21 @@
  
      logic [FLOW_BITS-1:0] popped_flow;
      logic [15:0]          popped_slot;
@@ -185,7 +185,7 @@ diff -ruN a/rtl/shaper_departure.sv b/rtl/shaper_departure.sv
      shaper_clock_gate u_accept_gate (
        .clk         (clk),
        .enable      (transfer && accept_pointer == POINTER_BITS'(i)),
-@@ -352,6 +360,7 @@
+@@ -351,6 +359,7 @@
    always_ff @(posedge candidate_clk) begin
      corr_flow <= entry_flow[retire_pointer];
      corr_slot <= entry_accepted[retire_pointer];
@@ -193,7 +193,7 @@ diff -ruN a/rtl/shaper_departure.sv b/rtl/shaper_departure.sv
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -364,7 +373,8 @@
+@@ -363,7 +372,8 @@
  
    // A valid candidate is the present head record.
    assert property (@(posedge clk) disable iff (!rst_n)
@@ -206,10 +206,10 @@ diff -ruN a/rtl/shaper_departure.sv b/rtl/shaper_departure.sv
 diff -ruN a/rtl/shaper_eligibility.sv b/rtl/shaper_eligibility.sv
 --- a/rtl/shaper_eligibility.sv
 +++ b/rtl/shaper_eligibility.sv
-@@ -29,12 +29,15 @@
+@@ -28,12 +28,15 @@
+   input  logic [5:0]             dep_ahead,          // c2 and c3, descriptors ahead in the egress FIFO
    input  logic                   still_backlogged,   // c3
    input  logic                   arr_activate,       // c4
-   input  logic                   arr_fast,           // c4, merged into the splice at once
 +  input  logic                   corr_reanchored,    // c3, the correction's cell was counted at its pop
 +  input  logic [7:0]             suspended,          // catch-up of each class suspended
  
@@ -222,8 +222,8 @@ diff -ruN a/rtl/shaper_eligibility.sv b/rtl/shaper_eligibility.sv
 +  output logic                   reanchored,         // c3 departure, c1 correction
    output logic                   dep_merge,          // c4
    output logic                   dep_idle,           // c4
-   output logic [15:0]            dep_eligible,       // c4, E of the next cell
-@@ -198,6 +201,7 @@
+   output logic                   arr_fast,           // c4, activation merged into the splice
+@@ -197,6 +200,7 @@
    op_kind_t             s1_kind;
    logic [FLOW_BITS-1:0] s1_flow;
    logic [15:0]          s1_aux;
@@ -231,7 +231,7 @@ diff -ruN a/rtl/shaper_eligibility.sv b/rtl/shaper_eligibility.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -210,6 +214,7 @@
+@@ -209,6 +213,7 @@
    always_ff @(posedge clk) begin
      s1_flow <= issue_flow;
      s1_aux <= issue_aux;
@@ -239,7 +239,7 @@ diff -ruN a/rtl/shaper_eligibility.sv b/rtl/shaper_eligibility.sv
    end
  
    // STAGE 2 REGISTERS
-@@ -217,6 +222,7 @@
+@@ -216,6 +221,7 @@
    op_kind_t             s2_kind;
    logic [FLOW_BITS-1:0] s2_flow;
    logic [15:0]          s2_aux;
@@ -247,7 +247,7 @@ diff -ruN a/rtl/shaper_eligibility.sv b/rtl/shaper_eligibility.sv
    logic [15:0]          s2_slot;          // slot of stage 3
    logic [15:0]          s2_charge_slot;   // departure: slot of the earliest acceptance
    logic [6:0]           s2_distance_min;  // at most 64
-@@ -243,6 +249,7 @@
+@@ -242,6 +248,7 @@
    always_ff @(posedge clk) begin
      s2_flow <= s1_flow;
      s2_aux <= s1_aux;
@@ -255,7 +255,7 @@ diff -ruN a/rtl/shaper_eligibility.sv b/rtl/shaper_eligibility.sv
      s2_slot <= stage3_slot;
      s2_ceiling_base <= 16'd1 - stage3_slot;
      if (s1_kind == OP_DEPART) begin
-@@ -401,6 +408,7 @@
+@@ -400,6 +407,7 @@
    logic                 link_valid;
    logic [TIME_BITS-1:0] interval_s;
    logic [TIME_BITS-1:0] interval_p;
@@ -263,7 +263,7 @@ diff -ruN a/rtl/shaper_eligibility.sv b/rtl/shaper_eligibility.sv
    logic [TIME_BITS-1:0] tolerance_s;
    logic [TIME_BITS-1:0] tolerance_p;
    logic [TIME_BITS-1:0] now;
-@@ -418,7 +426,12 @@
+@@ -417,7 +425,12 @@
  
    assign interval_p = {2'b00, s2_contract1[21:0]};
  
@@ -277,7 +277,7 @@ diff -ruN a/rtl/shaper_eligibility.sv b/rtl/shaper_eligibility.sv
  
    assign tolerance_p = {4'h0, s2_contract2[21:11], s2_contract1[30:22]};
  
-@@ -496,6 +509,7 @@
+@@ -498,6 +511,7 @@
    logic [TIME_BITS-1:0] accepted;
    logic [TIME_BITS-1:0] accepted_s;
    logic [TIME_BITS-1:0] accepted_p;
@@ -285,7 +285,7 @@ diff -ruN a/rtl/shaper_eligibility.sv b/rtl/shaper_eligibility.sv
    logic [TIME_BITS-1:0] corrected_s;
    logic [TIME_BITS-1:0] corrected_p;
    logic [TIME_BITS-1:0] lag_s;
-@@ -510,7 +524,9 @@
+@@ -512,7 +526,9 @@
  
    assign accepted_p = accepted + interval_p;
  
@@ -296,7 +296,7 @@ diff -ruN a/rtl/shaper_eligibility.sv b/rtl/shaper_eligibility.sv
  
    assign corrected_p = time_before(tat_p, accepted_p) ? accepted_p : tat_p;
  
-@@ -524,6 +540,25 @@
+@@ -526,6 +542,25 @@
  
    assign floor_time = now - LAG_LIMIT;
  

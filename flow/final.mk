@@ -25,9 +25,14 @@ final-sources:
 	python3 scripts/final_design.py $(FINAL_SRC)
 
 # SYNTHESIS
+# The digest takes the copy's file list, not its whole design description, so that a change to the
+# testbench's list of runs does not lay the final revision out again.
+FINAL_RTL_LIST = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(FINAL_SRC)/design.json)
+
 $(STAMPS)/final_synth.sum: final-sources FORCE | $(SRAM_VIEWS)
-	$(call digest,final_synth,$(FINAL_SRC)/design.json $(FINAL_SRC)/rtl/*.sv $(SYNTH_CONFIG) $(FINAL_SYNTH_CONFIG) \
-	  $(SRAM_VIEWS),$(SYNTH_SETTINGS))
+	$(call digest,final_synth,$(FINAL_SRC)/rtl/*.sv $(SYNTH_CONFIG) $(FINAL_SYNTH_CONFIG) \
+	  $(SRAM_VIEWS),$(SYNTH_SETTINGS) $(FINAL_RTL_LIST))
 
 $(FINAL_SYNTH_NETLIST): $(STAMPS)/final_synth.sum
 	$(FINAL_ORFS_SYNTH) clean_synth

@@ -408,7 +408,6 @@ module shaper
     .running                      (running),
     .enable                       (enable),
     .phase                        (phase),
-    .slot                         (slot),
     .clear_busy                   (clear_busy),
     .clear_index                  (clear_index),
     .accept_enable                (accept_enable),
@@ -418,7 +417,6 @@ module shaper
     .arr_valid                    (arr_valid),
     .arr_flow                     (arr_flow),
     .arr_activate                 (arr_activate),
-    .arr_fast                     (arr_fast),
     .arr_this_slot                (arr_this_slot),
     .arr_wrote                    (arr_wrote),
     .arr_wrote_flow               (arr_wrote_flow),
@@ -483,7 +481,6 @@ module shaper
   logic                   dep_go;
   logic [2:0]             dep_class;
   logic                   dep_idle;
-  logic [15:0]            dep_eligible;
   logic                   dep_link_read;
   logic [HANDLE_BITS-1:0] dep_link_addr;
   logic [15:0]            link_q;
@@ -514,7 +511,6 @@ module shaper
     .dep_go             (dep_go),
     .dep_class          (dep_class),
     .dep_idle           (dep_idle),
-    .dep_eligible       (dep_eligible),
     .queue_read         (dep_queue_read),
     .queue_write        (dep_queue_write),
     .queue_addr         (dep_queue_addr),
@@ -628,7 +624,6 @@ module shaper
     .dep_class            (dep_class),
     .dep_merge            (dep_merge),
     .dep_idle             (dep_idle),
-    .dep_eligible         (dep_eligible),
     .recheck_done         (recheck_done),
     .recheck_lane_b       (recheck_lane_b),
     .recheck_next_valid   (recheck_next_valid),

@@ -8,7 +8,6 @@ module shaper_arrival
   input  logic                   running,
   input  logic                   enable,
   input  logic [2:0]             phase,
-  input  logic [15:0]            slot,
   input  logic                   clear_busy,
   input  logic [8:0]             clear_index,
 
@@ -22,7 +21,6 @@ module shaper_arrival
   output logic                   arr_valid,          // c2
   output logic [FLOW_BITS-1:0]   arr_flow,
   output logic                   arr_activate,       // c4
-  output logic                   arr_fast,           // c4
 
   // to the departure unit
   output logic                   arr_this_slot,      // c2
@@ -160,8 +158,6 @@ module shaper_arrival
   queue_word_t queue_q;
   logic        queue_clk;
   logic        idle;
-  logic [15:0] idle_eligible;
-  logic [15:0] wait_slots;
 
   shaper_clock_gate u_queue_gate (
     .clk         (clk),
@@ -175,22 +171,6 @@ module shaper_arrival
   end
 
   assign idle = queue_q.backlog == 11'd0;
-
-  assign idle_eligible = {queue_q.tail[5:0], queue_q.head};
-
-  // An idle flow keeps the E of its last departure and the slot's top four bits at that time. If that
-  // E is the next slot or earlier, the flow joins this slot's splice; the departure checks its TATs
-  // again and holds it back if the hint was stale. After more than 16,384 slots the E lies in the
-  // past for any contract, and the stored slot no longer compares within half the range, so the flow
-  // joins at once as well.
-  logic [3:0] idle_age;
-  logic       idle_long;
-
-  assign wait_slots = idle_eligible - slot;
-
-  assign idle_age = slot[15:12] - queue_q.tail[9:6];
-
-  assign idle_long = idle_age > 4'd4;
 
   assign append_write = running & (phase == 3'd3) & held & good;
 
@@ -223,11 +203,9 @@ module shaper_arrival
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arr_activate <= 1'b0;
-      arr_fast <= 1'b0;
       arr_wrote <= 1'b0;
     end else begin
       arr_activate <= append_write & idle;
-      arr_fast <= append_write & idle & (idle_long | ($signed(wait_slots) <= 16'sd1));
       arr_wrote <= append_write;
     end
   end

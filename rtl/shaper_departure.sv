@@ -21,7 +21,6 @@ module shaper_departure
   input  logic                   dep_go,             // c3
   input  logic [2:0]             dep_class,          // c3
   input  logic                   dep_idle,           // c4
-  input  logic [15:0]            dep_eligible,       // c4
 
   // queue and link memories
   output logic                   queue_read,         // c0
@@ -174,8 +173,8 @@ module shaper_departure
     queue_wdata.backlog = base.backlog - 11'd1;
     queue_wdata.head = next_handle;
     if (dep_idle) begin
-      queue_wdata.head = dep_eligible[9:0];
-      queue_wdata.tail = {slot[15:12], dep_eligible[15:10]};
+      queue_wdata.head = '0;
+      queue_wdata.tail = '0;
     end
     queue_wdata = queue_seal(queue_wdata);
   end

@@ -28,7 +28,6 @@ module shaper_eligibility
   input  logic [5:0]             dep_ahead,          // c2 and c3, descriptors ahead in the egress FIFO
   input  logic                   still_backlogged,   // c3
   input  logic                   arr_activate,       // c4
-  input  logic                   arr_fast,           // c4, merged into the splice at once
 
   // results
   output logic                   dep_next_load,      // c2
@@ -37,7 +36,7 @@ module shaper_eligibility
   output logic [2:0]             dep_class,          // c3
   output logic                   dep_merge,          // c4
   output logic                   dep_idle,           // c4
-  output logic [15:0]            dep_eligible,       // c4, E of the next cell
+  output logic                   arr_fast,           // c4, activation merged into the splice
   output logic                   recheck_done,       // c3 lane A, c0 lane B
   output logic                   recheck_lane_b,
   output logic                   recheck_next_valid,
@@ -491,6 +490,9 @@ module shaper_eligibility
 
   assign go = s2_kind == OP_DEPART && !inflight_hit && eligible_now;
 
+  // An activation's charge slot is the next slot, so eligible_now tells whether it joins this splice.
+  assign arr_fast = s2_kind == OP_ACTIVATE && arr_activate && eligible_now;
+
   // CORRECTION AND SWEEP ARITHMETIC
   // A descriptor accepted after its charge slot is charged at its acceptance: TAT = max(TAT, ta + T).
   logic [TIME_BITS-1:0] accepted;
@@ -724,39 +726,6 @@ module shaper_eligibility
 
   assign target = park ? slot[8:0] + PARK_OFFSET[8:0] : slot[8:0] + near_sel[8:0];
 
-  // The full distance only gives the E kept for an idle flow. Its three compares run side by side
-  // like the clamped ones, and the three candidate slots are added beside them.
-  logic [15:0] distance_min;
-  logic        full_s_below_p;
-  logic        full_s_below_min;
-  logic        full_p_below_min;
-  logic [15:0] eligible_s;
-  logic [15:0] eligible_p;
-  logic [15:0] eligible_min;
-  logic [15:0] eligible_sel;
-
-  assign distance_min = {9'd0, s3_distance_min};
-
-  assign full_s_below_p = $signed(distance_s) < $signed(distance_p);
-
-  assign full_s_below_min = $signed(distance_s) < $signed(distance_min);
-
-  assign full_p_below_min = $signed(distance_p) < $signed(distance_min);
-
-  assign eligible_s = slot + distance_s;
-
-  assign eligible_p = slot + distance_p;
-
-  assign eligible_min = slot + distance_min;
-
-  always_comb begin
-    if (full_s_below_p) begin
-      eligible_sel = full_p_below_min ? eligible_min : eligible_p;
-    end else begin
-      eligible_sel = full_s_below_min ? eligible_min : eligible_s;
-    end
-  end
-
   assign merge = s3_kind == OP_DEPART && near_sel == 10'd1;
 
   always_comb begin
@@ -770,7 +739,6 @@ module shaper_eligibility
   end
 
   // DEPARTURE RESULTS
-  logic [15:0] dep_eligible_q;
   logic        dep_merge_q;
   logic        dep_idle_q;
 
@@ -784,15 +752,9 @@ module shaper_eligibility
     end
   end
 
-  always_ff @(posedge clk) begin
-    dep_eligible_q <= eligible_sel;
-  end
-
   assign dep_merge = dep_merge_q;
 
   assign dep_idle = dep_idle_q;
-
-  assign dep_eligible = dep_eligible_q;
 
   logic       dep_go_q;
   logic [2:0] dep_class_q;
