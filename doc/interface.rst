@@ -187,7 +187,9 @@ After a core reset (and after power-up) the block clears its queue, state and wh
 - During reset and clear ``arrival_ready``, ``free_valid``, ``release_ready`` and ``depart_valid``
   are low, and STATUS[0] reads 1.
 - The clear ends with cycle 0 of slot ``RT`` = 0. That is the first cycle in which ``free_valid`` is
-  high, and ``release_ready`` rises in the same cycle.
+  high, and ``release_ready`` rises in the same cycle. ``free_valid`` rises at the 514th rising edge
+  of ``core_clk`` after ``core_rst_n`` rises, or at the 512th with ``scan_mode`` = 1, which bypasses
+  the synchronizer.
 - ``arrival_ready`` rises in that cycle if CONTROL.enable is 1, else in the cycle after enable is
   set. A core reset clears enable, so software sets it after each core reset.
 
@@ -212,8 +214,8 @@ Arrivals
   when the FIFO holds others. So at most 15 M arrivals/s are sustained.
 - A descriptor with good parity is queued at the tail of its flow (ARRIVAL_COUNT counts it). If the
   flow had no backlog, the flow joins the wheel at
-  E = max(take slot + 1, ceil(max(TAT_s - tau_s, TAT_p - tau_p))), with the TATs as the flow's last
-  departure left them.
+  E = max(take slot + 1, ceil(max(TAT_s - tau_s, TAT_p - tau_p))), with the TATs and the contract
+  in force in the take slot.
 - A descriptor with bad parity is accepted, dropped and counted in DESCRIPTOR_ERROR_COUNT. It sets
   IRQ_STATUS[1] and is logged as source 8 with its flow field as the index. Its handle is neither
   queued nor returned to the free list.
@@ -226,8 +228,9 @@ Free handles
 - After each core reset a fill counter hands out the handles 0, 1, ..., 1,023 once, in that order.
   After that, handles come from the free list in the order they were released.
 - When the fill counter is done and the free list is empty, ``free_valid`` is low until a release
-  has been appended. A released handle is handed out two slots after its release at the earliest.
-  The exact latency is free.
+  has been appended, and rises at the latest at the 17th rising edge of ``core_clk`` after the edge
+  that transfers that release. A released handle is handed out two slots after its release at the
+  earliest. The exact latency is free.
 - ISSUE_COUNT counts the transfers.
 
 Releases
@@ -284,21 +287,23 @@ any tau_p is met.
 Throughput and starvation
 -------------------------
 
-- With a backlog of eligible cells and ``depart_ready`` high, one descriptor leaves in each slot,
-  15 M/s.
-- With ``depart_ready`` high and contracts that add up to less than one cell per slot, a flow with a
-  cell waiting is not starved. Let e be the earliest slot its head cell may leave: the latest of
-  the slot after the arrival unit took it, the slot after the flow's previous departure, and the
-  first slot that conforms. The cell leaves by slot e + n + 2, where n is the number of departures
-  in slots e up to its own of flows whose own earliest slot is not later than e. The two slots cover
-  a parked flow's recheck queued behind others.
+- With a backlog of eligible cells of flows that are not parked, and ``depart_ready`` high in the
+  last 512 slots, one descriptor leaves in each slot, 15 M/s. A flow is parked when it is put on the
+  wheel for an E more than 511 slots ahead.
+- With ``depart_ready`` high and the contracts of the flows with cells queued adding up to less than
+  one cell per slot, a flow with a cell waiting is not starved. Let e be the earliest slot its head
+  cell may leave: the latest of the slot after the arrival unit took it, the slot after the flow's
+  previous departure, and the first slot that conforms. The cell leaves by slot e + n + 2, where n
+  is the number of departures of other flows, in slots e up to its own, whose own earliest slot is
+  not later than e. The two slots cover a parked flow's recheck queued behind others.
 - After a stall of ``depart_ready`` the rule applies to cells whose earliest slot is 512 slots or
   more after the end of the stall. Before that, the descriptors that waited through the stall and
   the corrections of their flows change the order (the model needs 250 slots).
 - A parked list that finds the list queue full waits one more turn of the wheel (see the plan,
-  parked lists). Its flows may then leave up to 576 slots after the bound above, 512 for the turn
-  and 64 for a full queue of 16 four-flow lists walked by one lane. The bench run parked measures
-  509 slots for a burst of lists of four flows in 40 consecutive slots.
+  parked lists). This needs more than 16 parked flows. Its flows may then leave up to 576 slots
+  after the bound above, 512 for the turn and 64 for a full queue of 16 four-flow lists walked by
+  one lane. The bench run parked measures 509 slots for a burst of lists of four flows in 40
+  consecutive slots.
 
 Egress acceptance under back-pressure
 -------------------------------------
@@ -321,11 +326,13 @@ Protocol
   and 0 for writes.
 - The master drops ``reg_req`` in the cycle after it samples ``reg_ack``, and may raise it again one
   cycle later for the next access.
-- The latency from ``reg_req`` to ``reg_ack`` is not fixed: the access crosses into ``core_clk`` and
-  back, and a table access waits for a background slot and for the clear.
+- The latency from ``reg_req`` to ``reg_ack`` is not fixed, because the access crosses into
+  ``core_clk`` and back, and a table access waits for a background slot and for the clear. Outside a
+  core reset, its clear and the first access after a management reset, ``reg_ack`` follows
+  ``reg_req`` within 13 ``mgmt_clk`` cycles.
 - An unmapped address reads 0, ignores writes and is acknowledged.
-- ``reg_irq`` is high while (IRQ_STATUS & IRQ_ENABLE) is nonzero, a few cycles after the core sets
-  it (synchronized into ``mgmt_clk``).
+- ``reg_irq`` is high while (IRQ_STATUS & IRQ_ENABLE) is nonzero, within three ``mgmt_clk`` cycles
+  after the core sets it (synchronized into ``mgmt_clk``).
 
 Register map
 ------------
@@ -347,7 +354,7 @@ Word addresses on ``reg_addr[11:0]``, 32-bit registers. Bits not listed read 0 a
    * - 0x001
      - CONTROL
      - rw
-     - [0] enable: arrivals accepted
+     - [0] enable: arrivals accepted. Descriptors already in the ingress FIFO are still taken.
    * - 0x002
      - STATUS
      - ro
@@ -601,8 +608,8 @@ Where requests meet
      - outcome
    * - arrival and departure of one flow in one slot
      - The arriving cell is appended behind the departing one. If the departing cell was the last
-       one queued, the flow stays listed for the E that the departure computes, and an idle
-       activation would give the same E. The arriving cell never leaves in the slot it is taken.
+       one queued, the flow stays listed for the E that the departure computes. The arriving cell
+       never leaves in the slot it is taken.
    * - two arrivals of one flow in consecutive slots
      - Both are appended in order. Only the first can activate the flow.
    * - contract commit and a departure of that flow in one slot
@@ -632,8 +639,10 @@ Where requests meet
      - Waits until the clear ends, then is served. STATUS and other registers are served during
        the clear.
    * - register access during a core reset
-     - Acknowledged only after the core reset ends. A read then returns the value after reset. A
-       table access also waits for the clear.
+     - An access made during the reset is acknowledged only after it ends. A read then returns the
+       value after reset. A table access also waits for the clear. An access that the core served
+       before the reset may still be acknowledged during it, with its outcome from before the
+       reset.
    * - register access during a management reset
      - Aborted on the ``mgmt_clk`` side without acknowledge. A write that had already crossed may
        take effect, so software repeats it.
@@ -689,8 +698,8 @@ Management reset alone
 - An access in flight is aborted on the ``mgmt_clk`` side and gets no acknowledge. A write that had
   already crossed may take effect.
 - The core keeps running. Traffic, counters and registers are unaffected.
-- An access started in the first cycle after ``mgmt_rst_n`` rises is served normally. Its
-  acknowledge may come later than usual.
+- An access whose ``reg_req`` is high at the first rising edge of ``mgmt_clk`` after ``mgmt_rst_n``
+  rises is served normally. Its acknowledge may come later than usual.
 
 
 Parity errors

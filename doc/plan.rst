@@ -77,7 +77,8 @@ TATs keep their fractions.
 
 An arrival to an idle flow (no cell queued) does not touch the TATs, which already hold the charge
 of that flow's last departure. The arrival unit takes at most one descriptor per slot from the
-ingress FIFO, and an arrival taken in slot ``RT`` puts its flow on the wheel at
+ingress FIFO, and an arrival taken in slot ``RT`` puts its flow on the wheel, with the TATs and
+contract in force when the activation reads them in that slot, at
 
 - E = max(``RT`` + 1, ceil(max(TAT_s - tau_s, TAT_p - tau_p))).
 
@@ -208,8 +209,9 @@ contract.
 - Otherwise it dequeues f's head cell, computes TAT' and E with t = the charge slot (below),
   writes them, sends the descriptor to the egress FIFO and pushes f for E if f still has a backlog.
 
-A flow popped from the wheel at the E computed by its last departure is always eligible, so with
-``depart_ready`` high the confirmation never pushes a flow back and costs no throughput.
+A flow popped from the wheel at the E computed by its last departure or its activation is always
+eligible while nothing changes its TATs or contract in between. With ``depart_ready`` high the
+confirmation therefore never pushes such a flow back and costs no throughput.
 
 The block charges the buckets at the slot in which the south port accepts the descriptor
 (``depart_valid`` and ``depart_ready`` high), not at the pop (finding R5).
@@ -437,17 +439,17 @@ acceptance`_).
    * - bits
      - field
    * - [9:0]
-     - head handle, or E[9:0] of the last departure while the backlog is 0
+     - head handle, 0 while the backlog is 0
    * - [19:10]
-     - tail handle, or {4'b0, E[15:10]} while the backlog is 0
+     - tail handle, 0 while the backlog is 0
    * - [30:20]
      - backlog, 0 to 1,024
    * - [31]
      - parity
 
-An idle flow keeps the E of its last departure in its queue word. An arrival to that flow reads it
-with the backlog, and if it is the next slot or earlier the flow joins the splice at once. The
-departure confirms eligibility from the TATs in any case, so a stale E is harmless.
+A departure that empties the queue writes head and tail as 0, as the clear does, so an idle flow
+keeps nothing in its queue word but the backlog of 0. Its activation finds E from the TATs and the
+contract alone (see `Arrival pipeline`_).
 
 .. list-table:: Wheel word (address = slot modulo 512)
    :header-rows: 1
@@ -667,12 +669,16 @@ Arrival pipeline
 ----------------
 
 - c0: the head of the ingress FIFO is taken and its parity checked.
-- c1: queue(flow) read. c2: the activation operation is issued to the scheduler with it.
+- c1: queue(flow) read. c2: the activation operation is issued to the scheduler, which reads the
+  flow's state and contract.
 - c3: queue(flow) written with the new tail and backlog, and link(old tail) written with the handle
   if the flow had cells.
-- c4: an idle flow whose stored E is the next slot or earlier joins the splice. Otherwise the flow
-  is pushed for its E from the TATs in the next slot (wheel read c1, write c3). The splice of that
-  slot is composed in c4 and takes the push from the wheel's two-write history.
+- c4: if the flow was idle, the activation tests from its TATs (forwarded where a write of the flow
+  is pending) and its contract whether it is eligible at ``RT`` + 1, that is
+  256 (``RT`` + 1) >= TAT - tau for both buckets. If it is, the flow joins the splice. Otherwise
+  the scheduler computes E from the same TATs in c0 of the next slot, at least ``RT`` + 2, and the
+  flow is pushed for it (wheel read c1, write c3). The splice of that slot is composed in c4 and
+  takes the push from the wheel's two-write history.
 
 A descriptor transferred on the north port in slot a is taken in slot a + 1 at the earliest,
 because the ingress FIFO registers it. So a cell of an idle flow leaves in slot a + 2 at the
