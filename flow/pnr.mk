@@ -323,12 +323,9 @@ $(PNR_ECO11_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO11_REPA
 $(PNR_ECO11_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO11_ROUTE_ODB) pnr-force
 	$(call pnr_stage,9_eco11,flow/eco.tcl,PNR_ECO_STAGE=9_eco11 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 
-# PNR_FINAL_INPUT names the stage whose database the final stage fills: the base's eighth ECO
-# round's (the final revision's seventh, flow/final.mk). After the seventh round the base's
-# extraction gave setup +0.038 ns, hold +0.049 ns, no pin over a slew, load or fanout limit and one
-# net over the antenna rule, against +0.046 ns, +0.046 ns, no pin and 24 nets after the fourth round
-# (runs, record 23); the eighth round routes that net again (runs, record 24).
-PNR_FINAL_INPUT ?= 9_eco8
+# PNR_FINAL_INPUT names the stage whose database the final stage fills: the base's eleventh ECO
+# round's, after the clock trim (the final revision's ninth, flow/final.mk).
+PNR_FINAL_INPUT ?= 9_eco11
 $(PNR_FINAL_ODB): flow/final.tcl flow/common.tcl $(PNR_DIR)/$(PNR_FINAL_INPUT).odb pnr-force
 	$(call pnr_stage,final,flow/final.tcl)
 
