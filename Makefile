@@ -19,7 +19,8 @@ SYNTH_NETLIST := $(SYNTH_RESULTS)/1_2_yosys.v
 ORFS_SYNTH := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SYNTH_CONFIG) \
   WORK_HOME=$(CURDIR)/build/synth
 
-.PHONY: synth sram-views model-check ci ci-signoff early signoff picture clean FORCE
+.PHONY: synth sram-views model-check ci ci-signoff early ci-signoff-final-bench ci-signoff-final-coverage \
+  ci-signoff-final-mutants final-early signoff picture clean FORCE
 
 # CONTENT STAMPS
 # A stage reruns when the digest of its inputs and settings changes. The digest file is rewritten only then, so a
@@ -87,6 +88,21 @@ ci-signoff:
 early: place
 	signoff run signoff/shaper.toml --early $(PNR_PLACED_ODB) --out build/signoff_early -j $(THREADS)
 
+# The final revision's bench takes 12 minutes or more to compile, and one sign-off run compiles its bench, coverage
+# and mutant models one after another. CI therefore runs these groups as three sign-off runs side by side. Only the
+# mutant runs take minutes, and the other two runs get two jobs.
+CI_SIGNOFF_ONLY_bench := lock,design,bench
+CI_SIGNOFF_ONLY_coverage := coverage
+CI_SIGNOFF_ONLY_mutants := mutants
+
+ci-signoff-final-bench ci-signoff-final-coverage ci-signoff-final-mutants: ci-signoff-final-%: final-sources
+	signoff run signoff/shaper_final.toml --only $(CI_SIGNOFF_ONLY_$*) --out build/signoff_ci_final_$* \
+	  -j $(if $(filter mutants,$*),$(THREADS),2)
+
+final-early: final-place
+	signoff run signoff/shaper_final.toml --early $(FINAL_DIR)/pnr/$(notdir $(PNR_PLACED_ODB)) \
+	  --out build/signoff_early_final -j $(THREADS)
+
 # The whole sign-off of both revisions: each layout to GDS, the project's own checks on each final
 # netlist and database, then every check of the sign-off command, whose figures it records in
 # runs/signoff.csv. Every step runs even after a failure.
@@ -141,22 +157,73 @@ signoff-base signoff-final: signoff-%:
 	@grep -q '^own checks, $*: [0-9]* passed, 0 failed' build/own-checks-$*.txt
 
 # CI
-# Every step runs even after a failure, so one landing shows all that broke. Steps after synthesis need its netlist.
+# Every step runs even after a failure, so one landing shows all that broke. A step whose input failed is not run
+# and counts as failed. The steps run in six lanes side by side, each a make of its own with its log in
+# build/ci-LANE.log and its own count, which ci adds up. A lane that leaves no count has all its steps counted as
+# failed.
+# The SRAM views and the final revision's patched copy are made once, before the lanes start, because the lanes
+# read them. The final lanes run make with -o final-sources, since every final target would otherwise copy and
+# patch build/final/src again while the other lanes read it. make does not pass -o down, so final-place runs the
+# layout make itself.
+CI_LANES := base-signoff base-layout final-bench final-coverage final-mutants final-layout
+CI_STEPS_base-signoff := model-check ci-signoff
+CI_STEPS_base-layout := synth place early floorplan-check floorplan-check-bad power-sources-check \
+  power-sources-check-bad
+CI_STEPS_final-bench := ci-signoff-final-bench
+CI_STEPS_final-coverage := ci-signoff-final-coverage
+CI_STEPS_final-mutants := ci-signoff-final-mutants
+CI_STEPS_final-layout := final-synth final-place final-early
+CI_KEEP_SOURCES := -o final-sources
+
+# step NAME [MAKE ARGUMENTS], which default to NAME
+define CI_STEP
+step() { \
+  name=$$1; [ $$# -eq 1 ] || shift; \
+  if $(MAKE) --no-print-directory "$$@"; then passed=$$((passed + 1)); return 0; fi; \
+  failed=$$((failed + 1)); echo "CI STEP FAILED: $$name"; return 1; \
+}; \
+skip() { failed=$$((failed + $$#)); echo "CI STEPS NOT RUN: $$*"; }
+endef
+
 ci:
-	@passed=0; failed=0; \
-	step() { \
-	  if $(MAKE) --no-print-directory "$$1"; then passed=$$((passed + 1)); return 0; fi; \
-	  failed=$$((failed + 1)); echo "CI STEP FAILED: $$1"; return 1; \
+	@mkdir -p build
+	@rm -f $(CI_LANES:%=build/ci-%.log)
+	@passed=0; failed=0; $(CI_STEP); \
+	count() { \
+	  lane=$$1; shift; \
+	  cat build/ci-$$lane.log 2>/dev/null || true; \
+	  counts=$$(sed -n "s/^ci, $$lane: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p" build/ci-$$lane.log 2>/dev/null || true); \
+	  if [ -n "$$counts" ]; then passed=$$((passed + $${counts% *})); failed=$$((failed + $${counts#* })); \
+	  else skip "$$@"; fi; \
 	}; \
-	skip() { failed=$$((failed + $$#)); echo "CI STEPS NOT RUN: $$*"; }; \
-	step model-check || true; \
-	step ci-signoff || true; \
-	if ! step synth; then skip place early floorplan-check floorplan-check-bad power-sources-check power-sources-check-bad; \
-	elif ! step place; then skip early floorplan-check floorplan-check-bad power-sources-check power-sources-check-bad; \
-	else step early || true; step floorplan-check || true; step floorplan-check-bad || true; \
-	  step power-sources-check || true; step power-sources-check-bad || true; fi; \
+	step sram-views || true; \
+	lanes='$(filter base-%,$(CI_LANES))'; \
+	if step final-sources; then lanes="$$lanes $(filter final-%,$(CI_LANES))"; fi; \
+	$(MAKE) --no-print-directory -j$(words $(CI_LANES)) $$(printf 'ci-lane-%s ' $$lanes) || true; \
+	$(foreach lane,$(CI_LANES),count $(lane) $(CI_STEPS_$(lane));) \
+	grep -h '^CI STEP' $(CI_LANES:%=build/ci-%.log) 2>/dev/null || true; \
 	echo "$$passed passed, $$failed failed" | tee build/ci-summary.txt; \
 	[ $$failed -eq 0 ]
+
+# LANES
+# Steps after synthesis need its netlist, and the checks need the placed database.
+CI_LANE_base-signoff = step model-check || true; step ci-signoff || true
+CI_LANE_base-layout = \
+  if ! step synth; then skip $(filter-out synth,$(CI_STEPS_base-layout)); \
+  elif ! step place; then skip $(filter-out synth place,$(CI_STEPS_base-layout)); \
+  else for check in $(filter-out synth place,$(CI_STEPS_base-layout)); do step $$check || true; done; fi
+CI_LANE_final-bench = step ci-signoff-final-bench $(CI_KEEP_SOURCES) ci-signoff-final-bench || true
+CI_LANE_final-coverage = step ci-signoff-final-coverage $(CI_KEEP_SOURCES) ci-signoff-final-coverage || true
+CI_LANE_final-mutants = step ci-signoff-final-mutants $(CI_KEEP_SOURCES) ci-signoff-final-mutants || true
+CI_LANE_final-layout = \
+  if ! step final-synth $(CI_KEEP_SOURCES) final-synth; then skip final-place final-early; \
+  elif ! step final-place $(CI_KEEP_SOURCES) $(FINAL_PNR_SETTINGS) place; then skip final-early; \
+  else step final-early $(CI_KEEP_SOURCES) -o final-place final-early || true; fi
+
+.PHONY: $(CI_LANES:%=ci-lane-%)
+$(CI_LANES:%=ci-lane-%): ci-lane-%:
+	@{ passed=0; failed=0; $(CI_STEP); $(CI_LANE_$*); echo "ci, $*: $$passed passed, $$failed failed"; } \
+	  > build/ci-$*.log 2>&1
 
 # PICTURES
 # runs/layout.png and runs/congestion.png are generated here from the final database and the
@@ -173,6 +240,7 @@ picture: $(PNR_FINAL_ODB)
 	convert $(PNR_DIR)/congestion.png -resize 1200x runs/$(PICTURE_PREFIX)congestion.png
 
 clean::
-	rm -rf build/synth build/sram $(STAMPS) build/signoff_ci build/signoff_early build/signoff/shaper
+	rm -rf build/synth build/sram $(STAMPS) build/signoff_ci build/signoff_early build/signoff_ci_final_* \
+	  build/signoff_early_final build/signoff/shaper build/ci-*.log
 
 FORCE:
