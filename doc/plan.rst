@@ -1466,6 +1466,13 @@ Some bench runs end with directed checks of findings R18 to R23:
   and a full queue of 16 four-flow lists walked by lane A alone). The run prints the worst delay
   beyond E as parked_burst_worst_delay_slots.
 
+The corner and stall runs also bring idle flows back after a change to their TATs or contract: a
+wait correction, a commit that narrows tau_s and one that widens it (corner), and 71,869 idle
+slots with the largest Ts, across a wrap of ``RT`` (stall). Each cell must join the wheel at the E that the
+interface notes give under Arrivals, and while the checks run, a slot with ``depart_ready`` high must
+carry a transfer whenever a queued cell is eligible. Each check also runs alone (``+test=``
+idle_correction, idle_narrowing, idle_widening, long_idle).
+
 In every run the simulation model of the 32x512 macro reports an error when its port 0 reads in
 ten consecutive cycles. Only the contract and queue memories read on port 0, and one cycle of
 their slot serves the register port alone, which never serves two accesses within one slot.

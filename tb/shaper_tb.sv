@@ -199,6 +199,8 @@ module shaper_tb;
   longint ready_low_slot;
   bit     egress_may_hold;          // a descriptor may be waiting in the egress FIFO
   bit     reset_arrival_pending;
+  bit     busy_check;               // a slot in which a cell was eligible must carry a transfer
+  string  busy_what;
 
   // per-flow departure history
   longint flow_departures [FLOWS];
@@ -688,6 +690,29 @@ module shaper_tb;
     end
   endtask
 
+  // Run once per slot for the slot before. With depart_ready high in it and in the slot before, a
+  // slot in which a queued cell was eligible must carry a transfer. Runs turn the check on only where
+  // no flow is parked and no stall is recent, because a late recheck or a pop of a flow still in
+  // flight may leave a slot empty there.
+  task automatic check_busy_slot();
+    longint slot;
+    int flow;
+
+    slot = now_slot - 1;
+    if (!busy_check || last_any_departure_slot == slot || ready_low_slot >= slot - 1) begin
+      return;
+    end
+    flow = -1;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (eligible_known[f] && eligible_slot[f] <= slot && (flow < 0 || eligible_slot[f] < eligible_slot[flow])) begin
+        flow = f;
+      end
+    end
+    if (flow >= 0) begin
+      fail($sformatf("slot %0d passed without a transfer with depart_ready high while flow %0d had a cell eligible from slot %0d (%s)", slot, flow, eligible_slot[flow], busy_what));
+    end
+  endtask
+
   // CORE SIDE, EVERY EDGE
   logic        next_free_ready;
   logic        next_depart_ready;
@@ -806,6 +831,7 @@ module shaper_tb;
         egress_may_hold = 1'b1;
       end
       if ((cycle - base_cycle) % SLOT_CYCLES == 0) begin
+        check_busy_slot();
         check_starvation();
       end
       if (depart_valid === 1'b1 && depart_ready === 1'b1) begin
@@ -1461,7 +1487,8 @@ module shaper_tb;
 
   // STALL AND WRAP
   // A depart_ready stall longer than a 10G PAUSE, then traffic across the wrap of the slot count,
-  // with long-interval flows coming back after more than a sweep period idle.
+  // with long-interval flows coming back after more than a sweep period idle. Flow 405 comes back
+  // last, after more than a whole turn of the slot count.
   task automatic sporadic_burst(input int flow);
     for (int i = 0; i < 1 + random_below(3); i++) begin
       script_arrival(flow, 0, 1'b0);
@@ -1490,6 +1517,8 @@ module shaper_tb;
 
     watchdog_ns = 5.5e6;
     power_up();
+    enable_arrivals();
+    long_idle_start();
     for (int f = 0; f < 64; f++) begin
       set_contract(f, (40 + f) * UNIT + 5 * f, (2 + f % 7) * UNIT, (f % 25) * UNIT, (f % 3) * UNIT, f % 8);
     end
@@ -1499,7 +1528,6 @@ module shaper_tb;
     set_contract(90, 10 * UNIT, 10 * UNIT, 0, 0, 1);
     use_flows(0, 64, 12);
     pool_limit = 32;
-    enable_arrivals();
     traffic_on = 1'b1;
     sporadic_burst(64);
     sporadic_burst(65);
@@ -1569,6 +1597,7 @@ module shaper_tb;
     end
     check_slot_register();
     drain(9000);
+    long_idle_return();
     check_counters(1'b1);
   endtask
 
@@ -2365,6 +2394,11 @@ module shaper_tb;
     drain(400);
     clear_flows();
 
+    // idle flows whose TATs or contract changed after their last departure
+    idle_after_correction();
+    idle_after_narrowing();
+    idle_after_widening();
+
     // every handle out, then a release meeting an issue
     free_ready_force = 1;
     pool_limit = HANDLES;
@@ -2390,6 +2424,177 @@ module shaper_tb;
     end
     wait_slots(400);
 
+    check_counters(1'b1);
+  endtask
+
+  // IDLE FLOWS AFTER A CHANGE
+  // An arrival to an idle flow puts it on the wheel at the E that its TATs and contract give when the
+  // cell is taken, however they changed after its last departure. Two burst flows keep every slot
+  // busy around the take, so a pop spent on a flow that is not yet eligible shows as an empty slot.
+  localparam int BURST_ONE = 401;
+  localparam int BURST_TWO = 402;
+  localparam int LONG_IDLE_FLOW = 405;
+  localparam longint LONG_IDLE = 71869;
+
+  task automatic burst_contracts();
+    set_contract(BURST_ONE, 2 * UNIT, UNIT, 0, 0, 5);
+    set_contract(BURST_TWO, 2 * UNIT, UNIT, 0, 0, 6);
+  endtask
+
+  // Forty cells of BURST_ONE, twenty of BURST_TWO, one of the flow and twenty more of BURST_TWO, one
+  // per slot from slot start. The flow's cell is taken in slot start + 61, while the burst flows
+  // share every slot from start + 42 until BURST_ONE runs dry at about start + 80.
+  task automatic idle_burst(input int flow, input longint start);
+    if (now_slot >= start - 1) begin
+      fail($sformatf("bench: burst for flow %0d due from slot %0d, set up too late", flow, start));
+    end
+    for (int i = 0; i < 40; i++) begin
+      script_at(BURST_ONE, start + i);
+    end
+    for (int i = 0; i < 20; i++) begin
+      script_at(BURST_TWO, start + 40 + i);
+    end
+    script_at(flow, start + 60);
+    for (int i = 0; i < 20; i++) begin
+      script_at(BURST_TWO, start + 61 + i);
+    end
+  endtask
+
+  task automatic wait_take(input int flow, output longint taken);
+    while (flow_queue[flow].size() == 0) @(posedge core_clk);
+    taken = taken_slot[flow_queue[flow][0]];
+  endtask
+
+  // Flow 400 (Ts = 1,000) is popped in slot p and its descriptor waits at the south port until
+  // p + 20, where the wait correction moves TAT_s to p + 1,020. Its next cell, taken 999 to 1,018
+  // slots after the pop, must join the wheel at p + 1,020.
+  task automatic idle_after_correction();
+    localparam int FLOW = 400;
+    longint pop;
+    longint taken;
+
+    set_contract(FLOW, 1000 * UNIT, UNIT, 0, 0, 3);
+    burst_contracts();
+
+    pop = now_slot + 4;
+    script_at(FLOW, pop - 2);
+    hold_uplink(pop, pop + 20);
+    wait_departures(FLOW, flow_departures[FLOW] + 1, 100);
+    if (last_departure_slot[FLOW] != pop + 20) begin
+      fail($sformatf("bench: flow %0d left at slot %0d, not at the end of its hold in slot %0d", FLOW, last_departure_slot[FLOW], pop + 20));
+    end
+
+    busy_what = $sformatf("flow %0d back from idle after a wait correction", FLOW);
+    busy_check = 1'b1;
+    idle_burst(FLOW, pop + 939);
+    wait_take(FLOW, taken);
+    if (taken < pop + 999 || taken > pop + 1018 || eligible_slot[FLOW] != pop + 1020) begin
+      fail($sformatf("bench: flow %0d taken in slot %0d with E %0d, popped in slot %0d", FLOW, taken, eligible_slot[FLOW], pop));
+    end
+    wait_departures(FLOW, flow_departures[FLOW] + 1, 200);
+    drain(200);
+    busy_check = 1'b0;
+  endtask
+
+  // Flow 403 (Ts = 400) leaves in slot t with tau_s = 300, so its E is t + 100, and a commit then sets
+  // tau_s to 0, which moves E to t + 400. Its next cell, taken about t + 200, must wait on the wheel
+  // for t + 400.
+  task automatic idle_after_narrowing();
+    localparam int FLOW = 403;
+    longint last;
+    longint taken;
+
+    set_contract(FLOW, 400 * UNIT, UNIT, 300 * UNIT, 0, 1);
+    burst_contracts();
+    script_arrival(FLOW, 0, 1'b0);
+    wait_departures(FLOW, flow_departures[FLOW] + 1, 100);
+    last = last_departure_slot[FLOW];
+    set_contract(FLOW, 400 * UNIT, UNIT, 0, 0, 1);
+
+    busy_what = $sformatf("flow %0d back from idle after a commit narrowed tau_s", FLOW);
+    busy_check = 1'b1;
+    idle_burst(FLOW, last + 140);
+    wait_take(FLOW, taken);
+    if (taken < last + 200 || taken > last + 240 || eligible_slot[FLOW] != last + 400) begin
+      fail($sformatf("bench: flow %0d taken in slot %0d with E %0d, last left in slot %0d", FLOW, taken, eligible_slot[FLOW], last));
+    end
+    wait_departures(FLOW, flow_departures[FLOW] + 1, 400);
+    drain(100);
+    busy_check = 1'b0;
+  endtask
+
+  // Flow 404 (Ts = 500) leaves in slot t with no tolerance, and a commit then sets tau_s to 1,000.
+  // Its next cell, taken in slot t + 134, is eligible at once and must leave in the slot after.
+  task automatic idle_after_widening();
+    localparam int FLOW = 404;
+    longint last;
+    longint taken;
+
+    set_contract(FLOW, 500 * UNIT, UNIT, 0, 0, 2);
+    script_arrival(FLOW, 0, 1'b0);
+    wait_departures(FLOW, flow_departures[FLOW] + 1, 100);
+    last = last_departure_slot[FLOW];
+    set_contract(FLOW, 500 * UNIT, UNIT, 1000 * UNIT, 0, 2);
+    if (now_slot >= last + 132) begin
+      fail($sformatf("bench: the commit of flow %0d ended in slot %0d, after its next arrival was due", FLOW, now_slot));
+    end
+
+    busy_what = $sformatf("flow %0d back from idle after a commit widened tau_s", FLOW);
+    busy_check = 1'b1;
+    script_at(FLOW, last + 133);
+    wait_take(FLOW, taken);
+    if (taken != last + 134 || eligible_slot[FLOW] != taken + 1) begin
+      fail($sformatf("bench: flow %0d taken in slot %0d with E %0d, last left in slot %0d", FLOW, taken, eligible_slot[FLOW], last));
+    end
+    wait_departures(FLOW, flow_departures[FLOW] + 1, 100);
+    busy_check = 1'b0;
+  endtask
+
+  // Flow 405 has the largest Ts and leaves once early in a run. It comes back 71,869 slots later,
+  // when its E lies 55,485 slots in the past and, with the slot count wrapped since, 10,051 slots
+  // ahead modulo 2^16. Alone, its cell must leave in the slot after its take.
+  task automatic long_idle_start();
+    set_contract(LONG_IDLE_FLOW, 22'h3F_FFFF, UNIT, 0, 0, 4);
+    script_arrival(LONG_IDLE_FLOW, 0, 1'b0);
+  endtask
+
+  task automatic long_idle_return();
+    longint last;
+    longint taken;
+
+    wait_departures(LONG_IDLE_FLOW, 1, 1000);
+    last = last_departure_slot[LONG_IDLE_FLOW];
+    if (flow_departures[LONG_IDLE_FLOW] != 1 || now_slot >= last + LONG_IDLE - 1) begin
+      fail($sformatf("bench: flow %0d left %0d times, last in slot %0d, and is due back in slot %0d", LONG_IDLE_FLOW, flow_departures[LONG_IDLE_FLOW], last, last + LONG_IDLE - 1));
+    end
+    wait_slot(last + LONG_IDLE - 1);
+
+    busy_what = $sformatf("flow %0d back from idle after %0d slots", LONG_IDLE_FLOW, LONG_IDLE);
+    busy_check = 1'b1;
+    script_at(LONG_IDLE_FLOW, last + LONG_IDLE - 1);
+    wait_take(LONG_IDLE_FLOW, taken);
+    if (taken != last + LONG_IDLE || eligible_slot[LONG_IDLE_FLOW] != taken + 1) begin
+      fail($sformatf("bench: flow %0d taken in slot %0d with E %0d, last left in slot %0d", LONG_IDLE_FLOW, taken, eligible_slot[LONG_IDLE_FLOW], last));
+    end
+    wait_departures(LONG_IDLE_FLOW, 2, 100);
+    busy_check = 1'b0;
+  endtask
+
+  // One of the cases above alone, for a closer look.
+  task automatic run_idle_case();
+    watchdog_ns = 5.5e6;
+    power_up();
+    enable_arrivals();
+    case (test_name)
+      "idle_correction": idle_after_correction();
+      "idle_narrowing": idle_after_narrowing();
+      "idle_widening": idle_after_widening();
+      default: begin
+        long_idle_start();
+        long_idle_return();
+      end
+    endcase
+    drain(400);
     check_counters(1'b1);
   endtask
 
@@ -2422,6 +2627,8 @@ module shaper_tb;
     watchdog_ns = 3.0e6;
     table_reading = 1'b0;
     starvation_check = !$test$plusargs("diagnose");
+    busy_check = 1'b0;
+    busy_what = "";
     egress_may_hold = 1'b0;
     reset_arrival_pending = 1'b0;
     max_lateness = 0;
@@ -2512,6 +2719,7 @@ module shaper_tb;
       "mgmt_reset": run_mgmt_reset();
       "registers": run_registers();
       "corner": run_corner();
+      "idle_correction", "idle_narrowing", "idle_widening", "long_idle": run_idle_case();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
