@@ -88,6 +88,16 @@ ci-signoff:
 early: place
 	signoff run signoff/shaper.toml --early $(PNR_PLACED_ODB) --out build/signoff_early -j $(THREADS)
 
+# The worst path through the activation's test into the splice, on the placed database
+.PHONY: activation-path final-activation-path
+activation-path: $(PNR_PLACED_ODB)
+	PNR_CHECK_ODB=$(PNR_PLACED_ODB) $(PNR_ENV) openroad -no_init -exit scripts/activation_path.tcl \
+	  > $(PNR_DIR)/reports/activation_path.rpt 2>&1 || { tail -n 20 $(PNR_DIR)/reports/activation_path.rpt; exit 1; }
+	@grep '^activation splice' $(PNR_DIR)/reports/activation_path.rpt
+
+final-activation-path: final-synth
+	$(FINAL_PNR) activation-path
+
 # The final revision's bench takes 12 minutes or more to compile, and one sign-off run compiles its bench, coverage
 # and mutant models one after another. CI therefore runs these groups as three sign-off runs side by side. Only the
 # mutant runs take minutes, and the other two runs get two jobs.

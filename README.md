@@ -178,19 +178,23 @@ routing and the ECO), so that runs repeat.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI run: model cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan to placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed point check, each with its bad-input test |
+| `make ci` | the CI run of both revisions, in six lanes side by side, each with its log in build/ci-LANE.log, and the count in build/ci-summary.txt. For the base: the model cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan to placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed point check, each with its bad-input test. For the final revision: the patched copy, the lock, design and bench groups, the coverage group and the mutants group of signoff/shaper_final.toml as three sign-off runs side by side, its synthesis and placement, and `signoff run --early` on its placed database |
 | `make synth` | ORFS synthesis into build/synth/ |
-| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco-route`, `eco`, `eco2-repair`, `eco2-route`, `eco2`, `clock-round`, `eco3-repair`, `eco3-route`, `eco3`, `diodes`, `eco4-repair`, `eco4-route`, `eco4`, `eco5-repair`, `eco5-route`, `eco5`, `diodes2`, `eco6-repair`, `eco6-route`, `eco6`, `eco7-repair`, `eco7-route`, `eco7`, `eco8-repair`, `eco8-route`, `eco8`, `eco9` ... `eco11`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes; the ECO rounds repair on the extracted wires of the database before them and route what they changed among the kept wires: the clock stage copies or moves slow clock drivers, the diode stage puts in diodes after routing, the fourth round repairs on calibrated wire estimates, the fifth first delays early port registers' clocks, buffers SRAM read data pins near their load limit and copies clock drivers still over their slew limit, the sixth puts diodes at the pins that the antenna report marks, the seventh a buffer and a diode at each pin still over the rule, and the eighth routes each tie net still over the rule with a met4 jumper at the pin (`diodes2`, on which repair_antennas stops with signal 11, is not on the way to the final stage); the base's ninth to eleventh rounds trim the clock tree's ends (not on the way to its final stage); the final revision's eighth and ninth give setup misses faster delay cells and earlier launch clocks, slew misses a buffer and late port registers an earlier clock; the final stage fills the eighth round's database on the base and the ninth's on the final revision (`PNR_FINAL_INPUT`) |
+| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco-route`, `eco`, `eco2-repair`, `eco2-route`, `eco2`, `clock-round`, `eco3-repair`, `eco3-route`, `eco3`, `diodes`, `eco4-repair`, `eco4-route`, `eco4`, `eco5-repair`, `eco5-route`, `eco5`, `diodes2`, `eco6-repair`, `eco6-route`, `eco6`, `eco7-repair`, `eco7-route`, `eco7`, `eco8-repair`, `eco8-route`, `eco8`, `eco9` ... `eco11`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes; the ECO rounds repair on the extracted wires of the database before them and route what they changed among the kept wires: the clock stage copies or moves slow clock drivers, the diode stage puts in diodes after routing, the fourth round repairs on calibrated wire estimates, the fifth first delays early port registers' clocks, buffers SRAM read data pins near their load limit and copies clock drivers still over their slew limit, the sixth puts diodes at the pins that the antenna report marks, the seventh a buffer and a diode at each pin still over the rule, and the eighth routes each tie net still over the rule with a met4 jumper at the pin (`diodes2`, on which repair_antennas stops with signal 11, is not on the way to the final stage); the base's ninth to eleventh rounds trim the clock tree's ends; the final revision's eighth and ninth give setup misses faster delay cells and earlier launch clocks, slew misses a buffer and late port registers an earlier clock; the final stage fills the eleventh round's database on the base and the ninth's on the final revision (`PNR_FINAL_INPUT`) |
 | `make views`, `views-check-bad` | the hand-off views of the base from its routed database into build/pnr/views/, with their check and its bad-input test |
 | `make floorplan-check` | the floorplan and scan check on the placed database |
 | `make power-sources-check`, `power-sources-update` | the IR feed points of signoff/shaper.toml against the grid database, and their rewrite |
 | `make clock-check` | the clock skew and port register check on the final (else the tree's) database |
+| `make activation-path`, `final-activation-path` | the worst path through the activation's test into the splice on the placed database, with its share of the period |
 | `make scan-flush reset-xcheck` | the scan shift simulation through every chain and the four-state reset check |
 | `make picture`, `final-picture` | runs/layout.png and runs/congestion.png, and the final revision's runs/final_layout.png and runs/final_congestion.png |
 | `make signoff` | both revisions to GDS from a clean checkout, their layouts side by side, then for each revision, the two side by side: the project's own checks (scan flush, reset check, clock check, floorplan and scan check, IR feed points, views), each with its bad-input test, on its final netlist and database, and its whole sign-off run with `--record`; `make signoff-base` and `signoff-final` do one revision, `make own-checks-base` and `own-checks-final` only its own checks |
-| `make final-sources`, `final-synth`, `final-place` ... `final-eco`, `final-eco2`, `final-eco3`, `final-diodes`, `final-eco4`, `final-eco5`, `final-diodes2`, `final-eco6`, `final-eco7`, `final-eco8`, `final-eco9`, `final-gds`, `final-views` | the final revision's patched copy, its synthesis, its layout stages into build/final/pnr/ (run through flow/stage_hook.tcl) and its views |
+| `make final-sources`, `final-synth`, `final-place` ... `final-eco`, `final-eco2`, `final-eco3`, `final-diodes`, `final-eco4`, `final-eco5`, `final-diodes2`, `final-eco6`, `final-eco7`, `final-eco8`, `final-eco9`, `final-gds`, `final-views`, `final-early`, `ci-signoff-final-bench`, `ci-signoff-final-coverage`, `ci-signoff-final-mutants` | the final revision's patched copy, its synthesis, its layout stages into build/final/pnr/ (run through flow/stage_hook.tcl), its views, its `--early` run on the placed database and its three CI sign-off runs |
 
-The test command that CI calls is `bash .ci/run`, which runs `make ci`.
+The test command that CI calls is `bash .ci/run`, which runs `make ci`. On a clean clone at commit
+335d8da it passed 17 of 17 steps in 24 minutes, over the 20-minute aim, while two layouts were
+routed on the same machine. The final revision's bench, coverage and mutant models set that time,
+since each takes 12 minutes or more to compile on one core; CI leaves nothing out for it.
 
 ## Layout of the repository
 
