@@ -2465,13 +2465,38 @@ module shaper_tb;
     taken = taken_slot[flow_queue[flow][0]];
   endtask
 
+  // One cell of the flow with tau_s = old_tolerance, then a commit of new_tolerance while it is idle
+  task automatic leave_then_commit(input int flow, input longint ts, input longint old_tolerance,
+                                   input longint new_tolerance, input int class_value, output longint last);
+    set_contract(flow, ts, UNIT, old_tolerance, 0, class_value);
+    script_arrival(flow, 0, 1'b0);
+    wait_departures(flow, flow_departures[flow] + 1, 100);
+    last = last_departure_slot[flow];
+    set_contract(flow, ts, UNIT, new_tolerance, 0, class_value);
+  endtask
+
+  // The burst from slot start, whose cell of the flow must be taken from slot first to last and
+  // join the wheel at due; then the flow's departure.
+  task automatic burst_return(input int flow, input string what, input longint start, input longint first,
+                              input longint last, input longint due);
+    longint taken;
+
+    busy_what = $sformatf("flow %0d back from idle after %s", flow, what);
+    busy_check = 1'b1;
+    idle_burst(flow, start);
+    wait_take(flow, taken);
+    if (taken < first || taken > last || eligible_slot[flow] != due) begin
+      fail($sformatf("bench: flow %0d taken in slot %0d with E %0d, expected in slots %0d to %0d with E %0d", flow, taken, eligible_slot[flow], first, last, due));
+    end
+    wait_departures(flow, flow_departures[flow] + 1, 400);
+  endtask
+
   // Flow 400 (Ts = 1,000) is popped in slot p and its descriptor waits at the south port until
   // p + 20, where the wait correction moves TAT_s to p + 1,020. Its next cell, taken 999 to 1,018
   // slots after the pop, must join the wheel at p + 1,020.
   task automatic idle_after_correction();
     localparam int FLOW = 400;
     longint pop;
-    longint taken;
 
     set_contract(FLOW, 1000 * UNIT, UNIT, 0, 0, 3);
     burst_contracts();
@@ -2484,14 +2509,7 @@ module shaper_tb;
       fail($sformatf("bench: flow %0d left at slot %0d, not at the end of its hold in slot %0d", FLOW, last_departure_slot[FLOW], pop + 20));
     end
 
-    busy_what = $sformatf("flow %0d back from idle after a wait correction", FLOW);
-    busy_check = 1'b1;
-    idle_burst(FLOW, pop + 939);
-    wait_take(FLOW, taken);
-    if (taken < pop + 999 || taken > pop + 1018 || eligible_slot[FLOW] != pop + 1020) begin
-      fail($sformatf("bench: flow %0d taken in slot %0d with E %0d, popped in slot %0d", FLOW, taken, eligible_slot[FLOW], pop));
-    end
-    wait_departures(FLOW, flow_departures[FLOW] + 1, 200);
+    burst_return(FLOW, "a wait correction", pop + 939, pop + 999, pop + 1018, pop + 1020);
     drain(200);
     busy_check = 1'b0;
   endtask
@@ -2502,23 +2520,11 @@ module shaper_tb;
   task automatic idle_after_narrowing();
     localparam int FLOW = 403;
     longint last;
-    longint taken;
 
-    set_contract(FLOW, 400 * UNIT, UNIT, 300 * UNIT, 0, 1);
     burst_contracts();
-    script_arrival(FLOW, 0, 1'b0);
-    wait_departures(FLOW, flow_departures[FLOW] + 1, 100);
-    last = last_departure_slot[FLOW];
-    set_contract(FLOW, 400 * UNIT, UNIT, 0, 0, 1);
+    leave_then_commit(FLOW, 400 * UNIT, 300 * UNIT, 0, 1, last);
 
-    busy_what = $sformatf("flow %0d back from idle after a commit narrowed tau_s", FLOW);
-    busy_check = 1'b1;
-    idle_burst(FLOW, last + 140);
-    wait_take(FLOW, taken);
-    if (taken < last + 200 || taken > last + 240 || eligible_slot[FLOW] != last + 400) begin
-      fail($sformatf("bench: flow %0d taken in slot %0d with E %0d, last left in slot %0d", FLOW, taken, eligible_slot[FLOW], last));
-    end
-    wait_departures(FLOW, flow_departures[FLOW] + 1, 400);
+    burst_return(FLOW, "a commit narrowed tau_s", last + 140, last + 200, last + 240, last + 400);
     drain(100);
     busy_check = 1'b0;
   endtask
@@ -2530,11 +2536,7 @@ module shaper_tb;
     longint last;
     longint taken;
 
-    set_contract(FLOW, 500 * UNIT, UNIT, 0, 0, 2);
-    script_arrival(FLOW, 0, 1'b0);
-    wait_departures(FLOW, flow_departures[FLOW] + 1, 100);
-    last = last_departure_slot[FLOW];
-    set_contract(FLOW, 500 * UNIT, UNIT, 1000 * UNIT, 0, 2);
+    leave_then_commit(FLOW, 500 * UNIT, 0, 1000 * UNIT, 2, last);
     if (now_slot >= last + 132) begin
       fail($sformatf("bench: the commit of flow %0d ended in slot %0d, after its next arrival was due", FLOW, now_slot));
     end
