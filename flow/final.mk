@@ -51,14 +51,15 @@ final-synth: $(FINAL_SYNTH_NETLIST)
 # of flow/stage_hook.tcl, which moves such cells to the macro's edge first.
 FINAL_PLACE_DENSITY := 0.45
 # The own checks of make signoff run with the same settings, since every stage's hash holds them.
-# Its sixth to ninth rounds leave the setup repair out, since it stopped with signal 11 on this
-# revision's fifth-round database (flow/eco_setup_moves.tcl; runs, record 23). Its eighth and ninth
+# Its second to ninth rounds leave the setup repair out, since it stopped with signal 11 on this
+# revision's fifth-round database (flow/eco_setup_moves.tcl; runs, record 23) and, after the
+# activation's mend, on its second-round database (runs, record 26). Its eighth and ninth
 # rounds are its own (PNR_ECO8_KIND = ports, flow/eco_repair_late.tcl): faster delay cells and
 # earlier launch clocks on setup misses, a buffer for a slew miss, and the late port registers'
 # clocks one tree level higher (runs, record 25); the final stage fills the ninth round's database.
 FINAL_PNR_SETTINGS := PNR_DIR=$(FINAL_DIR)/pnr PNR_NETLIST=$(FINAL_SYNTH_NETLIST) PNR_REVISION=final \
   PNR_PLACE_DENSITY=$(FINAL_PLACE_DENSITY) PNR_STAGE_HOOK=flow/stage_hook.tcl PNR_FINAL_INPUT=9_eco9 \
-  PNR_ECO_SETUP_REPAIR=0 PNR_ECO8_KIND=ports
+  PNR_ECO_SETUP_REPAIR=0 PNR_ECO_EARLY_SETUP_REPAIR=0 PNR_ECO8_KIND=ports
 FINAL_PNR := $(MAKE) --no-print-directory $(FINAL_PNR_SETTINGS)
 
 final-place final-cts final-groute final-droute final-eco-repair final-eco-route final-eco final-eco2-repair final-eco2-route final-eco2 final-clock-round final-eco3-repair final-eco3-route final-eco3 final-diodes final-eco4-repair final-eco4-route final-eco4 final-eco5-repair final-eco5-route final-eco5 final-diodes2 final-eco6-repair final-eco6-route final-eco6 final-eco7-repair final-eco7-route final-eco7 final-eco8-repair final-eco8-route final-eco8 final-eco9-repair final-eco9-route final-eco9 final-final final-gds final-views: final-%: final-synth

@@ -104,6 +104,14 @@ $(PNR_DROUTE_ODB): flow/droute.tcl flow/common.tcl $(PNR_GROUTE_ODB) pnr-force
 # runs flow/eco_droute.tcl in a process of its own. The second round repairs what the first one's
 # new wires left.
 ECO_ROUTE_SCRIPTS = flow/eco_attempts.tcl flow/eco_droute.tcl
+
+# PNR_ECO_EARLY_SETUP_REPAIR = 0 leaves the setup repair out of the second to fifth rounds as well,
+# each round's script then running through flow/eco_no_setup.tcl (the final revision sets it: its
+# second round's setup repair stopped with signal 11 in a pin swap, as its fifth round's had).
+PNR_ECO_EARLY_SETUP_REPAIR ?=
+eco_early_script = $(if $(PNR_ECO_EARLY_SETUP_REPAIR),flow/eco_no_setup.tcl,$(1))
+eco_early_env = $(if $(PNR_ECO_EARLY_SETUP_REPAIR), PNR_ECO_SETUP_REPAIR=$(PNR_ECO_EARLY_SETUP_REPAIR) PNR_ECO_ROUND_SCRIPT=$(1))
+ECO_EARLY_SCRIPTS = $(if $(PNR_ECO_EARLY_SETUP_REPAIR),flow/eco_no_setup.tcl flow/eco_setup_moves.tcl)
 ECO_SCRIPTS = flow/eco_setup.tcl flow/eco_close.tcl flow/eco_report.tcl flow/extract.tcl flow/extract_spef.tcl flow/common.tcl $(PNR_SDC)
 
 $(PNR_ECO_REPAIR_ODB): flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_DROUTE_ODB) pnr-force
@@ -123,8 +131,8 @@ PNR_ECO_ANTENNA_ROUNDS ?= 0
 $(PNR_ECO_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO_ROUTE_ODB) pnr-force
 	$(call pnr_stage,9_eco,flow/eco.tcl,PNR_ECO_STAGE=9_eco PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 
-$(PNR_ECO2_REPAIR_ODB): flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO_ODB) pnr-force
-	$(call pnr_stage,9_eco2_repair,flow/eco_repair.tcl,PNR_ECO_INPUT=9_eco PNR_ECO_STAGE=9_eco2)
+$(PNR_ECO2_REPAIR_ODB): flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO_ODB) $(ECO_EARLY_SCRIPTS) pnr-force
+	$(call pnr_stage,9_eco2_repair,$(call eco_early_script,flow/eco_repair.tcl),PNR_ECO_INPUT=9_eco PNR_ECO_STAGE=9_eco2$(call eco_early_env,flow/eco_repair.tcl))
 
 $(PNR_ECO2_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO2_REPAIR_ODB) pnr-force
 	$(call pnr_stage,9_eco2_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco2)
@@ -139,8 +147,8 @@ $(PNR_ECO2_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO2_ROU
 $(PNR_CLOCK_ROUND_ODB): flow/eco_clock.tcl flow/clock_clone.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO2_ODB) pnr-force
 	$(call pnr_stage,9_clock,flow/eco_clock.tcl,PNR_ECO_INPUT=9_eco2 PNR_ECO_STAGE=9_clock)
 
-$(PNR_ECO3_REPAIR_ODB): flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_CLOCK_ROUND_ODB) pnr-force
-	$(call pnr_stage,9_eco3_repair,flow/eco_repair.tcl,PNR_ECO_INPUT=9_clock PNR_ECO_STAGE=9_eco3)
+$(PNR_ECO3_REPAIR_ODB): flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_CLOCK_ROUND_ODB) $(ECO_EARLY_SCRIPTS) pnr-force
+	$(call pnr_stage,9_eco3_repair,$(call eco_early_script,flow/eco_repair.tcl),PNR_ECO_INPUT=9_clock PNR_ECO_STAGE=9_eco3$(call eco_early_env,flow/eco_repair.tcl))
 
 $(PNR_ECO3_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO3_REPAIR_ODB) pnr-force
 	$(call pnr_stage,9_eco3_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco3)
@@ -161,8 +169,8 @@ $(PNR_DIODES_ODB): flow/eco_diodes.tcl flow/open_nets.tcl $(ECO_ROUTE_SCRIPTS) $
 # A repair round after the diodes, on signal wire estimates scaled to the extraction
 # (flow/eco_repair_rc.tcl), routed and reported like the others.
 PNR_ECO4_INPUT ?= 9_diodes
-$(PNR_ECO4_REPAIR_ODB): flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_DIR)/$(PNR_ECO4_INPUT).odb pnr-force
-	$(call pnr_stage,9_eco4_repair,flow/eco_repair_rc.tcl,PNR_ECO_INPUT=$(PNR_ECO4_INPUT) PNR_ECO_STAGE=9_eco4)
+$(PNR_ECO4_REPAIR_ODB): flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_DIR)/$(PNR_ECO4_INPUT).odb $(ECO_EARLY_SCRIPTS) pnr-force
+	$(call pnr_stage,9_eco4_repair,$(call eco_early_script,flow/eco_repair_rc.tcl),PNR_ECO_INPUT=$(PNR_ECO4_INPUT) PNR_ECO_STAGE=9_eco4$(call eco_early_env,flow/eco_repair_rc.tcl))
 
 $(PNR_ECO4_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO4_REPAIR_ODB) pnr-force
 	$(call pnr_stage,9_eco4_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco4)
@@ -175,8 +183,8 @@ $(PNR_ECO4_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO4_ROU
 # clock delay cells ahead of the port registers that the clock reaches early and buffers at the SRAM
 # read data pins near their load limit (flow/eco_repair_edits.tcl).
 $(PNR_ECO5_REPAIR_ODB): flow/eco_repair_edits.tcl flow/clock_clone.tcl flow/eco_port_clock.tcl flow/eco_macro_loads.tcl flow/port_registers.tcl flow/eco_repair_nolp.tcl \
-  flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO4_ODB) pnr-force
-	$(call pnr_stage,9_eco5_repair,flow/eco_repair_edits.tcl,PNR_ECO_INPUT=9_eco4 PNR_ECO_STAGE=9_eco5)
+  flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO4_ODB) $(ECO_EARLY_SCRIPTS) pnr-force
+	$(call pnr_stage,9_eco5_repair,$(call eco_early_script,flow/eco_repair_edits.tcl),PNR_ECO_INPUT=9_eco4 PNR_ECO_STAGE=9_eco5$(call eco_early_env,flow/eco_repair_edits.tcl))
 
 $(PNR_ECO5_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO5_REPAIR_ODB) pnr-force
 	$(call pnr_stage,9_eco5_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco5)
