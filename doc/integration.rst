@@ -16,6 +16,11 @@ below are that round's, from the closing runs of Runs, records 24 and 25 (the sa
 figures); the pin and strap figures are run 16's, which no round moves. The final revision's
 figures are from its ninth ECO round (Runs, record 25).
 
+These layouts are of the RTL of commit 0ed356a. The present RTL changes the scheduler's activation
+of an idle flow (Runs, record 26), and its layouts (runs 20 and 21) keep the floorplan script's
+outline, pins, macros and straps; their timing, clock and IR figures replace those below once they
+are signed off.
+
 
 Size and orientation
 ====================
@@ -452,9 +457,9 @@ antenna areas concerns the views alone.
      - 15.7% at placement (364,895 um2 of cells over 2,330,177 um2) against about 43%
      - run 16 after placement
    * - E path
-     - 88% of the period into the scheduler's stage 3 (1.195 ns of slack) and 80% from it, against
+     - 84% of the period into the scheduler's stage 3 (1.726 ns of slack) and 84% from it, against
        80%
-     - run 16 after placement
+     - run 20 after placement (Runs, record 26)
    * - antenna areas in the abstract
      - none on the signal pins of shaper.lef
      - views of the eighth ECO round (Runs, record 24)

@@ -10,16 +10,25 @@ constant-rate catch-up.
 
 ![Routed base revision](runs/layout.png)
 
-The picture is the routed base revision that `make signoff-base` signs off: run 16's layout after
-its eighth ECO round (`make picture` on the final stage's database, which fills `9_eco8`; runs,
-records 24 and 25; [runs/](runs/runs.rst)): contract 0..2 and the queue in the north row, state A, state B,
+The picture is run 16's routed base revision after its eighth ECO round, of the RTL before the
+activation's mend (commit 0ed356a; `make picture` on the final stage's database; runs, records 24
+and 25; [runs/](runs/runs.rst)). The layout of the present RTL (run 20) has not reached its final
+stage. The picture shows contract 0..2 and the queue in the north row, state A, state B,
 the wheel and the two link memories in the south row, the scheduler and queue logic in the channel
 between them. [runs/congestion.png](runs/congestion.png) is the global router's usage map of the
 global-route stage.
 
 ## Targets and results
 
-Figures are from the closing run (runs, record 25): `make signoff` at commit 0ed356a, started
+The RTL changed after the closing run of record 25: at commit f03f7f7 an idle flow's activation
+takes its E from its TATs and contract as the scheduler reads them in the take slot, in place of
+an E kept in its queue word (runs, record 26). The rows of the testbench, mutants, coverage and
+the E path give the present RTL's figures (record 26). Every other figure below is record 25's, of
+the RTL of commit 0ed356a, and describes the layout before that change: both revisions are being
+laid out again from the present RTL (runs 20 and 21, record 26), and neither has reached its final
+stage or a sign-off run.
+
+Record 25's figures are from its closing run: `make signoff` at commit 0ed356a, started
 unattended on an empty build/ on a new machine, built both revisions to GDS and ran each one's own
 checks (`make own-checks-base`, `own-checks-final`) and sign-off run (`signoff run ... --record`)
 in 4 h 35 min. The base's database is run 16's layout after eight repair rounds on its extracted
@@ -40,30 +49,43 @@ views, so every slack that crosses an SRAM arc is an estimate.
 | signals on met1 to met4, power on met4 with met5 straps | held by the floorplan check; DRC, routing check and LVS pass | signoff, record 25 |
 | slew, load and antennas on the routed wires | met: no pin over a slew, load or fanout limit at any corner, no net over the antenna rule (fourth round: 1 load and 24 antenna nets; run 16: 230, 34 and 123) | signoff electrical and antenna, record 25 |
 | pins: buffer manager north, uplink egress south, register port, scan and clocks west, none east | held by the floorplan check | floorplan check, record 25 |
-| testbench on RTL | 16 of 16 items pass | signoff bench, record 25 |
-| mutants (85% of 30, 70% of 20 in control logic) | all caught (100% and 100% in control logic) | signoff mutants, record 25 |
-| coverage, 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff coverage, record 25 |
+| testbench on RTL | 16 of 16 items pass, with the idle flows' activation cases in the corner and stall runs | signoff bench, record 26 |
+| mutants (85% of 30, 70% of 20 in control logic) | all caught (100% and 100% in control logic) | signoff mutants, record 26 |
+| coverage, 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff coverage, record 26 |
 | gate-level runs | 24 of 24 items pass: all runs on the synthesized and the routed netlist | signoff gatesim, record 25 |
 | netlist against the RTL | the rtl check passes (7 of 7) | signoff rtl, record 25 |
-| E path at most 80% of the period after placement | 88% into the scheduler's stage 3 (1.195 ns of slack) and 80% from it (not met) | run 16 |
+| E path at most 80% of the period after placement | 84% into the scheduler's stage 3 (1.726 ns of slack) and 84% from it (not met); the activation's test into the splice 84% (1.755 ns) | run 20, record 26 |
 | scan: full scan, chains by location, flushed on the final netlist | 8 chains of 952 to 953 flops on core_clk and 78 on mgmt_clk; the flush passes (8 of 8) | `make scan-flush`, record 25 |
 | no control output unknown after reset (four-state simulation) | 7 of 7 outputs known | `make reset-xcheck`, record 25 |
 | hand-off views | GDS, LEF, Liberty at ss, tt and ff (one corner a session), netlists with and without supplies, SPEF per corner, SDC per mode and pin file build; 59 of 59 checks | `make views`, record 25 |
 
 ## Status
 
-Nothing is signed off: no run has given SIGNOFF PASS. The closing run (runs, record 25), one
-unattended `make signoff` at commit 0ed356a from an empty build/, rebuilt both revisions to GDS.
+Nothing is signed off: no run has given SIGNOFF PASS, and the present RTL has had no sign-off run
+of its layout.
 
-Both revisions end in SIGNOFF OPEN with the die area goal as the only open item (base: 28 checks
-pass; final revision: 29). On each, setup and hold are met at every corner, no pin is over a slew,
-load or fanout limit, no net breaks the antenna rule, every port register lies within 0.5 ns of the
-mean clock arrival and every register clock pin within 150 ps of slew at tt. Open, listed in
-signoff/pending with its figure: the die area goal (finding R17). The project's own checks pass 11
-of 12 on each revision; the clock check fails on skew (base 1.055 ns at ss; final revision
-1.402 ns at ss and 0.867 ns at tt, against 0.7 ns), listed with the project's other misses
-(utilization and the E path). The release runs (`signoff run ... --release`) end in SIGNOFF FAIL
-on the die area goal alone (base 29 checks pass, final revision 30).
+The present RTL (commit f03f7f7) mends the activation of an idle flow, whose E kept in the queue
+word went stale after a wait correction, a commit or a wrap of the slot count, so that a departure
+slot was lost or the flow left a slot late. The testbench brings idle flows back after each of
+those (the corner and stall runs); each case fails on the RTL before the mend, in both revisions
+and at FIFO depth 16, and passes now. Bench, mutants and coverage pass on both revisions, and CI
+builds and tests both (runs, record 26). Both revisions are being laid out again from this RTL
+(runs 20 and 21, record 26) with the ECO rounds that closed the earlier layouts; the final revision
+now leaves the setup repair out of its second to fifth rounds as well, since its second round's
+repair_timing stopped with signal 11.
+
+When this was written, the final revision had finished its first ECO round (setup -0.021 ns and
+hold +0.065 ns on the flow's extraction, 13 pins over a limit, 126 nets over the antenna rule) and
+was in its second, and the base was in detailed routing (record 26).
+
+On the RTL before the mend (commit 0ed356a, record 25) both revisions ended in SIGNOFF OPEN with
+the die area goal as the only open item (base: 28 checks pass; final revision: 29). On each, setup
+and hold were met at every corner, no pin was over a slew, load or fanout limit, no net broke the
+antenna rule, every port register lay within 0.5 ns of the mean clock arrival and every register
+clock pin within 150 ps of slew at tt. The project's own checks passed 11 of 12 on each; the clock
+check failed on skew (base 1.055 ns at ss; final revision 1.402 ns at ss and 0.867 ns at tt,
+against 0.7 ns). The release runs (`signoff run ... --release`) ended in SIGNOFF FAIL on the die
+area goal alone (base 29 checks pass, final revision 30).
 
 RTL freeze: the base's RTL was frozen at commit a45f788. Two changes followed, each for a reason
 from a report: the registered correction candidate (run 13's setup misses) and synthesis without
@@ -106,6 +128,11 @@ Closed since run 13:
   as sign-off does (1,126 registers).
 
 Open:
+- The layouts and sign-off of the present RTL (runs 20 and 21, record 26): the figures of the
+  tables above, other than the testbench's and the E path's, are of the RTL before the mend.
+- CI took 24 minutes on a clean clone at commit 335d8da with the machine loaded (21 minutes at
+  commit 03b380f), over its 20-minute aim: the final revision's bench models take 12 minutes or
+  more each to compile.
 - Utilization and outline (design review, finding R17): 15.7% at placement in run 13's outline, and
   the die is 29% over its goal. Two new floorplans at the die bound overflowed at global route
   (runs 14 and 15), so the outline stands.
@@ -115,17 +142,18 @@ Open:
   rounds (`make eco9` to `eco11`: the tree's late subtrees moved a level up, early ones behind
   clock delay cells) gave 0.682 ns at ss, 0.416 ns at tt and 0.265 ns at ff in a scratch run on a
   copy of the closing run's `9_eco8`, with setup +0.054 ns, hold +0.046 ns and no pin or antenna
-  net over a limit on the flow's extraction (record 25); that database has had no sign-off run, so
-  the base's chain still ends at `9_eco8`. The final revision's latest sink is contract 0's SRAM
-  clock pin, which no round moves.
-- The E path takes 88% of the period after placement against 80%: the 1.5 ns slew limit leaves weak
+  net over a limit on the flow's extraction (record 25). The base's chain now ends in those rounds
+  (`PNR_FINAL_INPUT` = `9_eco11`), which run 20 has not reached. The final revision's latest sink
+  was contract 0's SRAM clock pin, which no round moves.
+- The E path takes 84% of the period after placement on the base and 90% on the final revision
+  against 80% (record 26; 88% and 92% in runs 16 and 19): the 1.5 ns slew limit leaves weak
   drivers on the stage-2 adders, and placement repairs no setup. The final revision's tolerance
-  select lies on the same path (92% into stage 3 and 86% from it at its density of 0.45).
+  select lies on the same path.
 - A parked list that finds the list queue full waits one more turn of the wheel, up to 576 slots
   past the starvation bound (509 measured), never early.
 - OpenROAD's repair_timing -setup stopped with signal 11 on the final revision's fifth-round
-  database in every move, so its sixth to ninth rounds repair setup only by their own edits
-  (record 23 and 25).
+  database in every move (record 23), and on its second-round database of the present RTL in a pin
+  swap (record 26), so its second to ninth rounds repair setup only by their own edits.
 - Every open item stands in signoff/pending with its figure.
 
 ## Final revision
@@ -150,14 +178,14 @@ is the usage map of run 19's global-route stage.
 | target (the specification's) | final revision | run |
 |---|---|---|
 | about 36,000 cells at synthesis | 33,196 standard cells | signoff size, record 25 |
-| testbench, mutants, coverage | every bench run passes (16 of 16 items, the base's runs and the catch-up runs); all mutants caught; 99.7% of lines, 98.7% of branches | signoff, record 25 |
+| testbench, mutants, coverage | every bench run passes (16 of 16 items, the base's runs with the idle flows' activation cases and the catch-up runs); all mutants caught; 99.7% of lines, 98.6% of branches | CI's sign-off runs, record 26 |
 | the base's outline, pins, pin order and met5 grid | [frozen] 5 of 5 against the base's final database | signoff frozen, record 25 |
 | 75 MHz at ss | met: WNS +0.077 ns (flow's extraction +0.077 ns; seventh ECO round -0.014 ns, first -0.904 ns, run 19 -4.349 ns) | signoff slack, record 25 |
 | hold at every corner | met: +0.052 ns at ff, +0.077 ns at tt, +0.364 ns at ss | signoff slack, record 25 |
 | slew, load, antennas | met: no pin over a slew, load or fanout limit at any corner, no antenna net (seventh ECO round: one slew pin; first: 16, 4 and 220) | signoff electrical and antenna, record 25 |
 | clock skew, port registers, clock-pin slew | sign-off: port registers within 0.439 ns of the mean at ss, 0.260 ns at tt, 0.153 ns at ff (met; seventh round 18 over, worst 0.825 ns), clock-pin slew at most 139.6 ps at tt (met); clock check: skew 1.402 ns at ss and 0.867 ns at tt (not met), 0.555 ns at ff | signoff clocks and `make clock-check`, record 25 |
 | 46% utilization in the base's outline | 16.8% (not met, finding R17) | floorplan check, run 19 |
-| E path at most 80% of the period after placement | 92% into stage 3 and 86% from it (not met) | run 19 |
+| E path at most 80% of the period after placement | 90% into stage 3 (0.962 ns of slack) and 84% from it (not met); the activation's test into the splice 87% (1.398 ns) | run 21, record 26 |
 | DRC, LVS, rtl, gate-level runs, IR drop | pass; IR drop 0.653% (11.7 mV) at 81.6 mW on the workload run (estimate, as for the base) | signoff, record 25 |
 | scan flush, reset check, views | 8 of 8, 7 of 7, 59 of 59; own checks 11 of 12 (the clock check fails) | own checks, record 25 |
 
