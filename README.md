@@ -74,9 +74,11 @@ builds and tests both (runs, record 26). Both revisions are being laid out again
 now leaves the setup repair out of its second to fifth rounds as well, since its second round's
 repair_timing stopped with signal 11.
 
-When this was written, the final revision had finished its first ECO round (setup -0.021 ns and
-hold +0.065 ns on the flow's extraction, 13 pins over a limit, 126 nets over the antenna rule) and
-was in its second, and the base was in detailed routing (record 26).
+At the last update of record 26, the base was in its first ECO round's
+routing after 3 h 40 min of detailed routing, and the final revision had finished its clock stage,
+third round and diode stage (setup -0.179 ns, hold -0.030 ns on the flow's extraction, 16 pins over
+a limit, 15 nets over the antenna rule) and was in its fourth round. Neither has a final database,
+GDS, own check or sign-off run yet.
 
 On the RTL before the mend (commit 0ed356a, record 25) both revisions ended in SIGNOFF OPEN with
 the die area goal as the only open item (base: 28 checks pass; final revision: 29). On each, setup
@@ -173,8 +175,10 @@ in the base's outline, and nine ECO rounds followed on its extracted wires (reco
 first seven as on the base, except that its sixth and seventh rounds leave out the setup repair,
 which stopped with signal 11 in OpenROAD on its fifth round's database (record 23); its eighth and
 ninth rounds are its own (flow/eco_repair_late.tcl, record 25). The final stage fills the ninth
-round's database. The figures below are from `make signoff` at commit 0ed356a from an empty build/
-(record 25): its sign-off run (`signoff run signoff/shaper_final.toml --record`) and own checks
+round's database. On the present RTL (run 21, record 26) its second to fifth rounds leave out the
+setup repair as well, which stopped with signal 11 in its second round. The figures below, except
+those marked record 26, are from `make signoff` at commit 0ed356a from an empty build/, on the RTL
+before the activation's mend (record 25): its sign-off run (`signoff run signoff/shaper_final.toml --record`) and own checks
 (`make own-checks-final`). The picture above is that database (`make final-picture`, record 25). [runs/final_congestion.png](runs/final_congestion.png)
 is the usage map of run 19's global-route stage.
 
