@@ -74,11 +74,10 @@ builds and tests both (runs, record 26). Both revisions are being laid out again
 now leaves the setup repair out of its second to fifth rounds as well, since its second round's
 repair_timing stopped with signal 11.
 
-At the last update of record 26, the base was in its first ECO round's
-routing after 3 h 40 min of detailed routing, and the final revision had finished its clock stage,
-third round and diode stage (setup -0.179 ns, hold -0.030 ns on the flow's extraction, 16 pins over
-a limit, 15 nets over the antenna rule) and was in its fourth round. Neither has a final database,
-GDS, own check or sign-off run yet.
+At the last update of record 26, the base was still in its first ECO round's routing after 3 h
+40 min of detailed routing, and the final revision had finished its fourth round (setup -0.281 ns,
+hold +0.050 ns on the flow's extraction, 2 pins over a limit, 17 nets over the antenna rule) and
+was in its fifth. Neither has a final database, GDS, own check or sign-off run yet.
 
 On the RTL before the mend (commit 0ed356a, record 25) both revisions ended in SIGNOFF OPEN with
 the die area goal as the only open item (base: 28 checks pass; final revision: 29). On each, setup
