@@ -1,5 +1,5 @@
-# ECO EDITS FOR LATE PORT REGISTERS, A SLEW MISS AND A SETUP MISS ON A DELAY CELL
-# Three edits that an ECO round's eco_round_edits can make on the extracted wires of a routed
+# ECO EDITS FOR LATE PORT REGISTERS, A SLEW MISS AND SETUP MISSES
+# Edits that an ECO round's eco_round_edits can make on the extracted wires of a routed
 # database, before any new net is estimated (flow/eco_repair.tcl). Each prints what it changed and
 # what it left, with the figures it judged by.
 
@@ -484,5 +484,114 @@ proc advance_setup_miss_launches {margin port_limit} {
       setup room of its sinks %.3f ns" $name $slack [$leaf getName] [$parent_net getName] [$grand_net getName] \
       $diodes $gain $room]
   }
+  sta::find_timing
+}
+
+# SETUP MISSES ON WEAK DRIVERS
+# The cells of the worst path to each endpoint that misses setup at ss, slowest stage first, each
+# get the next drive strength of their own function where that gains the endpoint at least 5 ps
+# and leaves the worst setup slack and the worst hold slack at every corner no lower than before (or
+# than `hold_margin` for hold). Registers, delay cells and clock cells keep their size. An endpoint
+# is left once it keeps `setup_margin`; at most `max_swaps` cells change in all. The swap keeps the
+# cell's nets, whose extracted parasitics the timing then still uses; the round legalizes the
+# resized cells and routes their nets again. (repair_timing -setup is left out of the final
+# revision's late rounds: it stopped with signal 11 in every move, flow/eco_setup_moves.tcl.)
+proc eco_next_drive {master_name} {
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master_name -> function size]
+      || [regexp {^sky130_fd_sc_hd__(clk|dly|dfx|dfr|dfs|dfb|sdf|edf|sedf|dl|conb|diode|tap|fill|decap)} $master_name]} {
+    return ""
+  }
+  set next ""
+  set next_size 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${function}_(\[0-9\]+)\$" [$master getName] -> other] && $other > $size && $other < $next_size} {
+        set next [$master getName]
+        set next_size $other
+      }
+    }
+  }
+  return $next
+}
+
+proc eco_worst_slacks {} {
+  set worst [list max [get_property [lindex [find_timing_paths -path_delay max -corner slow] 0] slack]]
+  foreach corner {slow typical fast} {
+    lappend worst $corner [get_property [lindex [find_timing_paths -path_delay min -corner $corner] 0] slack]
+  }
+  return $worst
+}
+
+proc eco_endpoint_setup {end} {
+  get_property [lindex [find_timing_paths -to $end -path_delay max -corner slow] 0] slack
+}
+
+proc upsize_on_setup_misses {setup_margin hold_margin max_swaps} {
+  sta::find_timing
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0.0 -group_path_count 200 \
+      -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path_end endpoint]]
+  }
+  puts "upsizing: [llength $ends] endpoints miss setup at ss"
+  set swaps 0
+  foreach name $ends {
+    set end [get_pins $name]
+    set slack [eco_endpoint_setup $end]
+    if {$slack >= $setup_margin} {
+      puts [format "upsizing: %s now %.3f ns" $name $slack]
+      continue
+    }
+    # The stages of its worst path, each as the cell delay into a driver pin.
+    set stages {}
+    set path_end [lindex [find_timing_paths -to $end -path_delay max -corner slow] 0]
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        lappend stages [list [expr {$arrival - $previous}] [get_full_name [get_cells -of_objects $pin]]]
+      }
+      set previous $arrival
+    }
+    set start $slack
+    foreach stage [lsort -real -decreasing -index 0 $stages] {
+      if {$slack >= $setup_margin || $swaps >= $max_swaps} {
+        break
+      }
+      lassign $stage delay cell_name
+      set inst [[ord::get_db_block] findInst $cell_name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set old [[$inst getMaster] getName]
+      set new [eco_next_drive $old]
+      if {$new eq ""} {
+        continue
+      }
+      set before [eco_worst_slacks]
+      $inst swapMaster [[ord::get_db] findMaster $new]
+      sta::find_timing
+      set after [eco_worst_slacks]
+      set gained [eco_endpoint_setup $end]
+      set keep [expr {$gained >= $slack + 0.005
+        && [dict get $after max] >= min([dict get $before max], $gained) - 0.001}]
+      foreach corner {slow typical fast} {
+        if {[dict get $after $corner] < min([dict get $before $corner], $hold_margin)} {
+          set keep 0
+        }
+      }
+      if {$keep} {
+        incr swaps
+        puts [format "upsizing: %s %s -> %s (stage %.3f ns): %s %.3f -> %.3f ns" $cell_name $old $new $delay $name $slack $gained]
+        set slack $gained
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        sta::find_timing
+      }
+    }
+    puts [format "upsizing: %s from %.3f to %.3f ns" $name $start $slack]
+  }
+  puts "upsizing: $swaps cells resized"
   sta::find_timing
 }
