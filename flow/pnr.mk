@@ -301,24 +301,25 @@ $(PNR_ECO9_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO9_ROU
 # The base's tenth and eleventh rounds each trim its tree once more, after diodes at the pins that
 # the round before's antenna report marks (flow/eco_repair_trim_diodes.tcl), on that round's
 # routed result: its routing moves a few sinks out of the window again.
+# The final revision's tenth round puts a buffer and a diode at each pin that its ninth round's
+# antenna report marks over the rule, tied pins left out (flow/eco_repair_antenna.tcl, the seventh
+# round's script): its ninth round's slew buffer, beside the driver, left the far SRAM address pin
+# over both the slew limit and the antenna rule. Its eleventh round routes each tie net still over
+# the rule with a jumper at the pin (flow/eco_tie_guides.tcl and flow/eco_tie_route.tcl, the base's
+# eighth round): contract 1's unused read port ties (runs, record 27).
 PNR_ECO10_REPAIR_ODB = $(PNR_DIR)/9_eco10_repair.odb
 PNR_ECO10_ROUTE_ODB = $(PNR_DIR)/9_eco10_route.odb
 PNR_ECO10_ODB = $(PNR_DIR)/9_eco10.odb
+PNR_ECO11_REPAIR_ODB = $(PNR_DIR)/9_eco11_repair.odb
+PNR_ECO11_ROUTE_ODB = $(PNR_DIR)/9_eco11_route.odb
+PNR_ECO11_ODB = $(PNR_DIR)/9_eco11.odb
+ifeq ($(PNR_ECO8_KIND),tie)
 $(PNR_ECO10_REPAIR_ODB): flow/eco_repair_trim_diodes.tcl flow/eco_clock_trim.tcl flow/eco_late_ports.tcl flow/eco_pin_diodes.tcl \
   flow/port_registers_scan.tcl flow/eco_port_clock.tcl flow/port_registers.tcl flow/eco_repair_nolp.tcl flow/eco_repair_rc.tcl \
   flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO9_ODB) pnr-force
 	$(call pnr_stage,9_eco10_repair,flow/eco_repair_trim_diodes.tcl,PNR_ECO_INPUT=9_eco9 PNR_ECO_STAGE=9_eco10 \
 	  PNR_DIODE_REPORT=$(PNR_DIR)/reports/9_eco9_antenna.rpt $(PNR_ECO_SETUP_ENV))
 
-$(PNR_ECO10_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO10_REPAIR_ODB) pnr-force
-	$(call pnr_stage,9_eco10_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco10)
-
-$(PNR_ECO10_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO10_ROUTE_ODB) pnr-force
-	$(call pnr_stage,9_eco10,flow/eco.tcl,PNR_ECO_STAGE=9_eco10 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
-
-PNR_ECO11_REPAIR_ODB = $(PNR_DIR)/9_eco11_repair.odb
-PNR_ECO11_ROUTE_ODB = $(PNR_DIR)/9_eco11_route.odb
-PNR_ECO11_ODB = $(PNR_DIR)/9_eco11.odb
 $(PNR_ECO11_REPAIR_ODB): flow/eco_repair_trim_diodes.tcl flow/eco_clock_trim.tcl flow/eco_late_ports.tcl flow/eco_pin_diodes.tcl \
   flow/port_registers_scan.tcl flow/eco_port_clock.tcl flow/port_registers.tcl flow/eco_repair_nolp.tcl flow/eco_repair_rc.tcl \
   flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO10_ODB) pnr-force
@@ -327,12 +328,31 @@ $(PNR_ECO11_REPAIR_ODB): flow/eco_repair_trim_diodes.tcl flow/eco_clock_trim.tcl
 
 $(PNR_ECO11_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO11_REPAIR_ODB) pnr-force
 	$(call pnr_stage,9_eco11_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco11)
+else
+$(PNR_ECO10_REPAIR_ODB): flow/eco_repair_antenna.tcl flow/eco_antenna_buffers.tcl flow/eco_setup_moves.tcl flow/eco_pin_diodes.tcl \
+  flow/eco_repair_nolp.tcl flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO9_ODB) pnr-force
+	$(call pnr_stage,9_eco10_repair,flow/eco_repair_antenna.tcl,PNR_ECO_INPUT=9_eco9 PNR_ECO_STAGE=9_eco10 \
+	  PNR_DIODE_REPORT=$(PNR_DIR)/reports/9_eco9_antenna.rpt $(PNR_ECO_SETUP_ENV))
+
+$(PNR_ECO11_REPAIR_ODB): flow/eco_tie_guides.tcl flow/eco_pin_diodes.tcl $(PNR_ECO10_ODB) pnr-force
+	$(call pnr_stage,9_eco11_repair,flow/eco_tie_guides.tcl,PNR_ECO_INPUT=9_eco10 PNR_ECO_STAGE=9_eco11 \
+	  PNR_DIODE_REPORT=$(PNR_DIR)/reports/9_eco10_antenna.rpt PNR_TIE_GUIDES_INPUT=$(PNR_DIR)/9_eco10_repair.guide)
+
+$(PNR_ECO11_ROUTE_ODB): flow/eco_tie_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO11_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco11_route,flow/eco_tie_route.tcl,PNR_ECO_STAGE=9_eco11)
+endif
+
+$(PNR_ECO10_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO10_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco10_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco10)
+
+$(PNR_ECO10_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO10_ROUTE_ODB) pnr-force
+	$(call pnr_stage,9_eco10,flow/eco.tcl,PNR_ECO_STAGE=9_eco10 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 
 $(PNR_ECO11_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO11_ROUTE_ODB) pnr-force
 	$(call pnr_stage,9_eco11,flow/eco.tcl,PNR_ECO_STAGE=9_eco11 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 
-# PNR_FINAL_INPUT names the stage whose database the final stage fills: the base's eleventh ECO
-# round's, after the clock trim (the final revision's ninth, flow/final.mk).
+# PNR_FINAL_INPUT names the stage whose database the final stage fills: the eleventh ECO round's,
+# after the base's clock trim and the final revision's tie routes.
 PNR_FINAL_INPUT ?= 9_eco11
 $(PNR_FINAL_ODB): flow/final.tcl flow/common.tcl $(PNR_DIR)/$(PNR_FINAL_INPUT).odb pnr-force
 	$(call pnr_stage,final,flow/final.tcl)
