@@ -73,7 +73,7 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 clock-round eco3-repair eco3-route eco3 diodes eco4-repair eco4-route eco4 eco5-repair eco5-route eco5 diodes2 eco6-repair eco6-route eco6 eco7-repair eco7-route eco7 eco8-repair eco8-route eco8 eco9-repair eco9-route eco9 eco10-repair eco10-route eco10 eco11-repair eco11-route eco11 final gds floorplan-check floorplan-check-bad \
+.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 clock-round eco3-repair eco3-route eco3 diodes eco4-repair eco4-route eco4 eco5-repair eco5-route eco5 diodes2 eco6-repair eco6-route eco6 eco7-repair eco7-route eco7 eco8-repair eco8-route eco8 eco9-repair eco9-route eco9 eco10-repair eco10-route eco10 eco11-repair eco11-route eco11 eco12-repair eco12-route eco12 final gds floorplan-check floorplan-check-bad \
   clock-check clock-check-bad
 
 $(PNR_FLOORPLAN_ODB): flow/floorplan.tcl flow/common.tcl $(PNR_NETLIST) $(PNR_MACRO_VIEWS) pnr-force
@@ -313,6 +313,9 @@ PNR_ECO10_ODB = $(PNR_DIR)/9_eco10.odb
 PNR_ECO11_REPAIR_ODB = $(PNR_DIR)/9_eco11_repair.odb
 PNR_ECO11_ROUTE_ODB = $(PNR_DIR)/9_eco11_route.odb
 PNR_ECO11_ODB = $(PNR_DIR)/9_eco11.odb
+PNR_ECO12_REPAIR_ODB = $(PNR_DIR)/9_eco12_repair.odb
+PNR_ECO12_ROUTE_ODB = $(PNR_DIR)/9_eco12_route.odb
+PNR_ECO12_ODB = $(PNR_DIR)/9_eco12.odb
 ifeq ($(PNR_ECO8_KIND),tie)
 $(PNR_ECO10_REPAIR_ODB): flow/eco_repair_trim_diodes.tcl flow/eco_clock_trim.tcl flow/eco_late_ports.tcl flow/eco_pin_diodes.tcl \
   flow/port_registers_scan.tcl flow/eco_port_clock.tcl flow/port_registers.tcl flow/eco_repair_nolp.tcl flow/eco_repair_rc.tcl \
@@ -340,6 +343,21 @@ $(PNR_ECO11_REPAIR_ODB): flow/eco_tie_guides.tcl flow/eco_pin_diodes.tcl $(PNR_E
 
 $(PNR_ECO11_ROUTE_ODB): flow/eco_tie_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO11_REPAIR_ODB) pnr-force
 	$(call pnr_stage,9_eco11_route,flow/eco_tie_route.tcl,PNR_ECO_STAGE=9_eco11)
+
+# TWELFTH ROUND (final revision)
+# Diodes at the pins that the eleventh round's antenna report marks over the rule
+# (flow/eco_repair_diodes.tcl, the sixth round's script): the tie routes' detailed routing left a
+# register's data net over it (runs, record 27).
+$(PNR_ECO12_REPAIR_ODB): flow/eco_repair_diodes.tcl flow/eco_setup_moves.tcl flow/eco_pin_diodes.tcl flow/eco_repair_nolp.tcl \
+  flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO11_ODB) pnr-force
+	$(call pnr_stage,9_eco12_repair,flow/eco_repair_diodes.tcl,PNR_ECO_INPUT=9_eco11 PNR_ECO_STAGE=9_eco12 \
+	  PNR_DIODE_REPORT=$(PNR_DIR)/reports/9_eco11_antenna.rpt $(PNR_ECO_SETUP_ENV))
+
+$(PNR_ECO12_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO12_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco12_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco12)
+
+$(PNR_ECO12_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO12_ROUTE_ODB) pnr-force
+	$(call pnr_stage,9_eco12,flow/eco.tcl,PNR_ECO_STAGE=9_eco12 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 endif
 
 $(PNR_ECO10_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO10_REPAIR_ODB) pnr-force
@@ -351,8 +369,8 @@ $(PNR_ECO10_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO10_R
 $(PNR_ECO11_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO11_ROUTE_ODB) pnr-force
 	$(call pnr_stage,9_eco11,flow/eco.tcl,PNR_ECO_STAGE=9_eco11 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 
-# PNR_FINAL_INPUT names the stage whose database the final stage fills: the eleventh ECO round's,
-# after the base's clock trim and the final revision's tie routes.
+# PNR_FINAL_INPUT names the stage whose database the final stage fills: the base's eleventh ECO
+# round's, after its clock trim (the final revision's twelfth, flow/final.mk).
 PNR_FINAL_INPUT ?= 9_eco11
 $(PNR_FINAL_ODB): flow/final.tcl flow/common.tcl $(PNR_DIR)/$(PNR_FINAL_INPUT).odb pnr-force
 	$(call pnr_stage,final,flow/final.tcl)
@@ -419,6 +437,9 @@ eco10: $(PNR_ECO10_ODB)
 eco11-repair: $(PNR_ECO11_REPAIR_ODB)
 eco11-route: $(PNR_ECO11_ROUTE_ODB)
 eco11: $(PNR_ECO11_ODB)
+eco12-repair: $(PNR_ECO12_REPAIR_ODB)
+eco12-route: $(PNR_ECO12_ROUTE_ODB)
+eco12: $(PNR_ECO12_ODB)
 final: $(PNR_FINAL_ODB)
 gds: $(PNR_FINAL_GDS)
 
