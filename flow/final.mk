@@ -61,7 +61,7 @@ FINAL_PLACE_DENSITY := 0.45
 # the tie nets over it with a jumper at the pin, and its twelfth puts diodes at the pins still over
 # it (flow/pnr.mk); the final stage fills the twelfth round's database.
 FINAL_PNR_SETTINGS := PNR_DIR=$(FINAL_DIR)/pnr PNR_NETLIST=$(FINAL_SYNTH_NETLIST) PNR_REVISION=final \
-  PNR_PLACE_DENSITY=$(FINAL_PLACE_DENSITY) PNR_STAGE_HOOK=flow/stage_hook.tcl PNR_FINAL_INPUT=9_eco12 \
+  PNR_PLACE_DENSITY=$(FINAL_PLACE_DENSITY) PNR_STAGE_HOOK=flow/stage_hook.tcl PNR_FINAL_INPUT=9_eco12 PNR_ECO5_INPUT=9_eco4 \
   PNR_ECO_SETUP_REPAIR=0 PNR_ECO_EARLY_SETUP_REPAIR=0 PNR_ECO8_KIND=ports
 FINAL_PNR := $(MAKE) --no-print-directory $(FINAL_PNR_SETTINGS)
 

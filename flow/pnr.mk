@@ -182,9 +182,12 @@ $(PNR_ECO4_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO4_ROU
 # The fourth round's repair without the low-power clock inverters (flow/eco_repair_nolp.tcl), after
 # clock delay cells ahead of the port registers that the clock reaches early and buffers at the SRAM
 # read data pins near their load limit (flow/eco_repair_edits.tcl).
+# PNR_ECO5_INPUT names the round it starts from: the base's third round (the diode stage and the fourth
+# round are left out of the base's chain), the final revision's fourth (flow/final.mk).
+PNR_ECO5_INPUT ?= 9_eco3
 $(PNR_ECO5_REPAIR_ODB): flow/eco_repair_edits.tcl flow/clock_clone.tcl flow/eco_port_clock.tcl flow/eco_macro_loads.tcl flow/port_registers.tcl flow/eco_repair_nolp.tcl \
-  flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO4_ODB) $(ECO_EARLY_SCRIPTS) pnr-force
-	$(call pnr_stage,9_eco5_repair,$(call eco_early_script,flow/eco_repair_edits.tcl),PNR_ECO_INPUT=9_eco4 PNR_ECO_STAGE=9_eco5$(call eco_early_env,flow/eco_repair_edits.tcl))
+  flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_DIR)/$(PNR_ECO5_INPUT).odb $(ECO_EARLY_SCRIPTS) pnr-force
+	$(call pnr_stage,9_eco5_repair,$(call eco_early_script,flow/eco_repair_edits.tcl),PNR_ECO_INPUT=$(PNR_ECO5_INPUT) PNR_ECO_STAGE=9_eco5$(call eco_early_env,flow/eco_repair_edits.tcl))
 
 $(PNR_ECO5_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO5_REPAIR_ODB) pnr-force
 	$(call pnr_stage,9_eco5_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco5)
@@ -369,9 +372,12 @@ $(PNR_ECO10_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO10_R
 $(PNR_ECO11_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO11_ROUTE_ODB) pnr-force
 	$(call pnr_stage,9_eco11,flow/eco.tcl,PNR_ECO_STAGE=9_eco11 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 
-# PNR_FINAL_INPUT names the stage whose database the final stage fills: the base's eleventh ECO
-# round's, after its clock trim (the final revision's twelfth, flow/final.mk).
-PNR_FINAL_INPUT ?= 9_eco11
+# PNR_FINAL_INPUT names the stage whose database the final stage fills: the base's eighth ECO
+# round's, after its tie routes (the final revision's twelfth, flow/final.mk). The base's chain runs
+# the rounds eco to eco3, eco5 to eco8: on its layout of the present RTL each ECO routing took 15 to
+# 75 minutes, so the diode stage, the fourth round and the clock trim rounds (ninth to eleventh) are
+# left out of it and the skew stays open (runs, record 27).
+PNR_FINAL_INPUT ?= 9_eco8
 $(PNR_FINAL_ODB): flow/final.tcl flow/common.tcl $(PNR_DIR)/$(PNR_FINAL_INPUT).odb pnr-force
 	$(call pnr_stage,final,flow/final.tcl)
 
