@@ -11,7 +11,7 @@ FINAL_SYNTH_NETLIST := $(FINAL_DIR)/synth/results/sky130hd/shaper/final/1_2_yosy
 FINAL_ORFS_SYNTH := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FINAL_SYNTH_CONFIG) \
   WORK_HOME=$(CURDIR)/$(FINAL_DIR)/synth
 
-.PHONY: final-sources final-synth final-place final-cts final-groute final-droute final-eco-repair final-eco-route final-eco final-eco2-repair final-eco2-route final-eco2 final-clock-round final-eco3-repair final-eco3-route final-eco3 final-diodes final-eco4-repair final-eco4-route final-eco4 final-eco5-repair final-eco5-route final-eco5 final-diodes2 final-eco6-repair final-eco6-route final-eco6 final-eco7-repair final-eco7-route final-eco7 final-eco8-repair final-eco8-route final-eco8 final-eco9-repair final-eco9-route final-eco9 final-eco10-repair final-eco10-route final-eco10 final-eco11-repair final-eco11-route final-eco11 final-eco12-repair final-eco12-route final-eco12 final-final final-gds final-views \
+.PHONY: final-sources final-synth final-place final-cts final-groute final-droute final-eco-repair final-eco-route final-eco final-eco2-repair final-eco2-route final-eco2 final-clock-round final-eco3-repair final-eco3-route final-eco3 final-diodes final-eco4-repair final-eco4-route final-eco4 final-eco5-repair final-eco5-route final-eco5 final-diodes2 final-eco6-repair final-eco6-route final-eco6 final-eco7-repair final-eco7-route final-eco7 final-eco8-repair final-eco8-route final-eco8 final-eco9-repair final-eco9-route final-eco9 final-eco10-repair final-eco10-route final-eco10 final-eco11-repair final-eco11-route final-eco11 final-eco12-repair final-eco12-route final-eco12 final-eco13-repair final-eco13-route final-eco13 final-final final-gds final-views \
   final-picture
 
 final-sources:
@@ -58,14 +58,15 @@ FINAL_PLACE_DENSITY := 0.45
 # earlier launch clocks on setup misses, a buffer for a slew miss, and the late port registers'
 # clocks one tree level higher (runs, record 25), with the slowest stages of a setup miss upsized
 # (runs, record 27). Its tenth round buffers the pins over the antenna rule and its eleventh routes
-# the tie nets over it with a jumper at the pin, and its twelfth puts diodes at the pins still over
-# it (flow/pnr.mk); the final stage fills the twelfth round's database.
+# the tie nets over it with a jumper at the pin, its twelfth puts diodes at the pins still over it
+# and its thirteenth buffers those still over it (flow/pnr.mk); the final stage fills the
+# thirteenth round's database.
 FINAL_PNR_SETTINGS := PNR_DIR=$(FINAL_DIR)/pnr PNR_NETLIST=$(FINAL_SYNTH_NETLIST) PNR_REVISION=final \
-  PNR_PLACE_DENSITY=$(FINAL_PLACE_DENSITY) PNR_STAGE_HOOK=flow/stage_hook.tcl PNR_FINAL_INPUT=9_eco12 PNR_ECO5_INPUT=9_eco4 \
+  PNR_PLACE_DENSITY=$(FINAL_PLACE_DENSITY) PNR_STAGE_HOOK=flow/stage_hook.tcl PNR_FINAL_INPUT=9_eco13 PNR_ECO5_INPUT=9_eco4 \
   PNR_ECO_SETUP_REPAIR=0 PNR_ECO_EARLY_SETUP_REPAIR=0 PNR_ECO8_KIND=ports
 FINAL_PNR := $(MAKE) --no-print-directory $(FINAL_PNR_SETTINGS)
 
-final-place final-cts final-groute final-droute final-eco-repair final-eco-route final-eco final-eco2-repair final-eco2-route final-eco2 final-clock-round final-eco3-repair final-eco3-route final-eco3 final-diodes final-eco4-repair final-eco4-route final-eco4 final-eco5-repair final-eco5-route final-eco5 final-diodes2 final-eco6-repair final-eco6-route final-eco6 final-eco7-repair final-eco7-route final-eco7 final-eco8-repair final-eco8-route final-eco8 final-eco9-repair final-eco9-route final-eco9 final-eco10-repair final-eco10-route final-eco10 final-eco11-repair final-eco11-route final-eco11 final-eco12-repair final-eco12-route final-eco12 final-final final-gds final-views: final-%: final-synth
+final-place final-cts final-groute final-droute final-eco-repair final-eco-route final-eco final-eco2-repair final-eco2-route final-eco2 final-clock-round final-eco3-repair final-eco3-route final-eco3 final-diodes final-eco4-repair final-eco4-route final-eco4 final-eco5-repair final-eco5-route final-eco5 final-diodes2 final-eco6-repair final-eco6-route final-eco6 final-eco7-repair final-eco7-route final-eco7 final-eco8-repair final-eco8-route final-eco8 final-eco9-repair final-eco9-route final-eco9 final-eco10-repair final-eco10-route final-eco10 final-eco11-repair final-eco11-route final-eco11 final-eco12-repair final-eco12-route final-eco12 final-eco13-repair final-eco13-route final-eco13 final-final final-gds final-views: final-%: final-synth
 	$(FINAL_PNR) $*
 
 final-picture: final-synth

@@ -73,7 +73,7 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 clock-round eco3-repair eco3-route eco3 diodes eco4-repair eco4-route eco4 eco5-repair eco5-route eco5 diodes2 eco6-repair eco6-route eco6 eco7-repair eco7-route eco7 eco8-repair eco8-route eco8 eco9-repair eco9-route eco9 eco10-repair eco10-route eco10 eco11-repair eco11-route eco11 eco12-repair eco12-route eco12 final gds floorplan-check floorplan-check-bad \
+.PHONY: pnr-force floorplan scan pdn place cts groute droute eco-repair eco-route eco eco2-repair eco2-route eco2 clock-round eco3-repair eco3-route eco3 diodes eco4-repair eco4-route eco4 eco5-repair eco5-route eco5 diodes2 eco6-repair eco6-route eco6 eco7-repair eco7-route eco7 eco8-repair eco8-route eco8 eco9-repair eco9-route eco9 eco10-repair eco10-route eco10 eco11-repair eco11-route eco11 eco12-repair eco12-route eco12 eco13-repair eco13-route eco13 final gds floorplan-check floorplan-check-bad \
   clock-check clock-check-bad
 
 $(PNR_FLOORPLAN_ODB): flow/floorplan.tcl flow/common.tcl $(PNR_NETLIST) $(PNR_MACRO_VIEWS) pnr-force
@@ -319,6 +319,9 @@ PNR_ECO11_ODB = $(PNR_DIR)/9_eco11.odb
 PNR_ECO12_REPAIR_ODB = $(PNR_DIR)/9_eco12_repair.odb
 PNR_ECO12_ROUTE_ODB = $(PNR_DIR)/9_eco12_route.odb
 PNR_ECO12_ODB = $(PNR_DIR)/9_eco12.odb
+PNR_ECO13_REPAIR_ODB = $(PNR_DIR)/9_eco13_repair.odb
+PNR_ECO13_ROUTE_ODB = $(PNR_DIR)/9_eco13_route.odb
+PNR_ECO13_ODB = $(PNR_DIR)/9_eco13.odb
 ifeq ($(PNR_ECO8_KIND),tie)
 $(PNR_ECO10_REPAIR_ODB): flow/eco_repair_trim_diodes.tcl flow/eco_clock_trim.tcl flow/eco_late_ports.tcl flow/eco_pin_diodes.tcl \
   flow/port_registers_scan.tcl flow/eco_port_clock.tcl flow/port_registers.tcl flow/eco_repair_nolp.tcl flow/eco_repair_rc.tcl \
@@ -361,6 +364,21 @@ $(PNR_ECO12_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO12_REPA
 
 $(PNR_ECO12_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO12_ROUTE_ODB) pnr-force
 	$(call pnr_stage,9_eco12,flow/eco.tcl,PNR_ECO_STAGE=9_eco12 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
+
+# THIRTEENTH ROUND (final revision)
+# A buffer and a diode at each pin that the twelfth round's antenna report still marks
+# (flow/eco_repair_antenna.tcl): the diode beside that register's data pin left its met1 over the
+# side-area rule, since the net's new route gave the gate a longer met1 piece (runs, record 27).
+$(PNR_ECO13_REPAIR_ODB): flow/eco_repair_antenna.tcl flow/eco_antenna_buffers.tcl flow/eco_setup_moves.tcl flow/eco_pin_diodes.tcl \
+  flow/eco_repair_nolp.tcl flow/eco_repair_rc.tcl flow/eco_repair.tcl flow/clock_balance.tcl $(ECO_SCRIPTS) $(PNR_ECO12_ODB) pnr-force
+	$(call pnr_stage,9_eco13_repair,flow/eco_repair_antenna.tcl,PNR_ECO_INPUT=9_eco12 PNR_ECO_STAGE=9_eco13 \
+	  PNR_DIODE_REPORT=$(PNR_DIR)/reports/9_eco12_antenna.rpt $(PNR_ECO_SETUP_ENV))
+
+$(PNR_ECO13_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO13_REPAIR_ODB) pnr-force
+	$(call pnr_stage,9_eco13_route,flow/eco_route.tcl,PNR_ECO_STAGE=9_eco13)
+
+$(PNR_ECO13_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO13_ROUTE_ODB) pnr-force
+	$(call pnr_stage,9_eco13,flow/eco.tcl,PNR_ECO_STAGE=9_eco13 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 endif
 
 $(PNR_ECO10_ROUTE_ODB): flow/eco_route.tcl $(ECO_ROUTE_SCRIPTS) $(PNR_ECO10_REPAIR_ODB) pnr-force
@@ -373,7 +391,7 @@ $(PNR_ECO11_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO11_R
 	$(call pnr_stage,9_eco11,flow/eco.tcl,PNR_ECO_STAGE=9_eco11 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 
 # PNR_FINAL_INPUT names the stage whose database the final stage fills: the base's eighth ECO
-# round's, after its tie routes (the final revision's twelfth, flow/final.mk). The base's chain runs
+# round's, after its tie routes (the final revision's thirteenth, flow/final.mk). The base's chain runs
 # the rounds eco to eco3, eco5 to eco8: on its layout of the present RTL each ECO routing took 15 to
 # 75 minutes, so the diode stage, the fourth round and the clock trim rounds (ninth to eleventh) are
 # left out of it and the skew stays open (runs, record 27).
@@ -446,6 +464,9 @@ eco11: $(PNR_ECO11_ODB)
 eco12-repair: $(PNR_ECO12_REPAIR_ODB)
 eco12-route: $(PNR_ECO12_ROUTE_ODB)
 eco12: $(PNR_ECO12_ODB)
+eco13-repair: $(PNR_ECO13_REPAIR_ODB)
+eco13-route: $(PNR_ECO13_ROUTE_ODB)
+eco13: $(PNR_ECO13_ODB)
 final: $(PNR_FINAL_ODB)
 gds: $(PNR_FINAL_GDS)
 
