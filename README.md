@@ -24,9 +24,9 @@ The RTL changed after the closing run of record 25: at commit f03f7f7 an idle fl
 takes its E from its TATs and contract as the scheduler reads them in the take slot, in place of
 an E kept in its queue word (runs, record 26). The rows of the testbench, mutants, coverage and
 the E path give the present RTL's figures (record 26). Every other figure below is record 25's, of
-the RTL of commit 0ed356a, and describes the layout before that change: both revisions are being
-laid out again from the present RTL (runs 20 and 21, record 26), and neither has reached its final
-stage or a sign-off run.
+the RTL of commit 0ed356a, and describes the layout before that change: the base's layout of the
+present RTL (run 20) has not reached its final stage; the final revision's (run 21) is in its own
+table below (record 27).
 
 Record 25's figures are from its closing run: `make signoff` at commit 0ed356a, started
 unattended on an empty build/ on a new machine, built both revisions to GDS and ran each one's own
@@ -74,10 +74,21 @@ builds and tests both (runs, record 26). Both revisions are being laid out again
 now leaves the setup repair out of its second to fifth rounds as well, since its second round's
 repair_timing stopped with signal 11.
 
-At the last update of record 26, the base was still in its first ECO round's routing after 3 h
-40 min of detailed routing, and the final revision had finished its fourth round (setup -0.281 ns,
-hold +0.050 ns on the flow's extraction, 2 pins over a limit, 17 nets over the antenna rule) and
-was in its fifth. Neither has a final database, GDS, own check or sign-off run yet.
+Status of the layouts of the present RTL (record 27, figures at commit 3aa0bb5): the final
+revision is routed to GDS after thirteen ECO rounds. Its sign-off run without `--record` passed 28
+groups: slack (+0.016 ns setup at ss, +0.050 ns hold, estimates across SRAM arcs), electrical,
+antenna, DRC, LVS, clocks, bench, gate-level runs, mutants, coverage, rtl, IR; it failed frozen,
+since the base's final database it compares did not exist yet, and record, whose figures are record
+25's layout; the die area goal is open as before. Its own checks pass 11 of 12: the clock check
+fails on skew (1.192 ns at ss, 0.730 ns at tt against 0.7 ns). Its eighth and ninth rounds now upsize
+the slow stages of setup misses, since repair_timing -setup is left out there, and its tenth to
+thirteenth rounds mend one slew pin, contract 1's tie nets and a register data net over the
+antenna rule. The base's chain was cut to the rounds eco to eco3 and eco5 to eco8 (commit 6618c62),
+since each of its ECO routings took 15 to 80 minutes: its diode stage, fourth round and clock trim
+rounds are left out. At this landing the base is in its eighth round, with setup -0.050 ns and two
+pins over a limit after its seventh, which no later stage of its chain repairs; it has no final
+database, own check or sign-off run yet, so neither revision has a sign-off run of record on the
+present RTL.
 
 On the RTL before the mend (commit 0ed356a, record 25) both revisions ended in SIGNOFF OPEN with
 the die area goal as the only open item (base: 28 checks pass; final revision: 29). On each, setup
@@ -129,8 +140,11 @@ Closed since run 13:
   as sign-off does (1,126 registers).
 
 Open:
-- The layouts and sign-off of the present RTL (runs 20 and 21, record 26): the figures of the
-  tables above, other than the testbench's and the E path's, are of the RTL before the mend.
+- The layouts and sign-off of the present RTL (runs 20 and 21, records 26 and 27): the base has no
+  final database (setup -0.050 ns and two pins over a limit after its seventh round, which its
+  chain does not repair again); the final revision's sign-off run with `--record` waits for the
+  base's database. The figures of the base's table above, other than the testbench's and the E
+  path's, are of the RTL before the mend; the final revision's table gives record 27's.
 - CI took 24 minutes on a clean clone at commit 335d8da with the machine loaded (21 minutes at
   commit 03b380f), over its 20-minute aim: the final revision's bench models take 12 minutes or
   more each to compile.
@@ -155,9 +169,12 @@ Open:
   covers it; record 26).
 - A parked list that finds the list queue full waits one more turn of the wheel, up to 576 slots
   past the starvation bound (509 measured), never early.
+- The base's clock trim rounds are out of its chain (record 27), so its skew is not trimmed on the
+  present RTL.
 - OpenROAD's repair_timing -setup stopped with signal 11 on the final revision's fifth-round
   database in every move (record 23), and on its second-round database of the present RTL in a pin
-  swap (record 26), so its second to ninth rounds repair setup only by their own edits.
+  swap (record 26), so its second to thirteenth rounds repair setup only by their own edits (launch clocks one level
+  up, faster delay cells, upsizing, record 27).
 - Every open item stands in signoff/pending with its figure.
 
 ## Final revision
@@ -169,31 +186,34 @@ modelled (14 model cases), reviewed (design review, R24 to R30) and written as p
 `make final-sources` applies the RTL patch and the testbench patch to a copy in build/final/src.
 Its layout runs the base's stage scripts on the final netlist (`make final-droute` and so on) with
 the base's floorplan script, at a placement density of 0.45, through flow/stage_hook.tcl, which
-moves cells off the SRAMs and into the core before each legalization (record 17). Run 19 routed it
-in the base's outline, and nine ECO rounds followed on its extracted wires (records 20 to 25), the
-first seven as on the base, except that its sixth and seventh rounds leave out the setup repair,
-which stopped with signal 11 in OpenROAD on its fifth round's database (record 23); its eighth and
-ninth rounds are its own (flow/eco_repair_late.tcl, record 25). The final stage fills the ninth
-round's database. On the present RTL (run 21, record 26) its second to fifth rounds leave out the
-setup repair as well, which stopped with signal 11 in its second round. The figures below, except
-those marked record 26, are from `make signoff` at commit 0ed356a from an empty build/, on the RTL
-before the activation's mend (record 25): its sign-off run (`signoff run signoff/shaper_final.toml --record`) and own checks
-(`make own-checks-final`). The picture above is that database (`make final-picture`, record 25). [runs/final_congestion.png](runs/final_congestion.png)
-is the usage map of run 19's global-route stage.
+moves cells off the SRAMs and into the core before each legalization (record 17). On the present
+RTL (run 21, records 26 and 27) its second to thirteenth rounds leave out repair_timing -setup,
+which stopped with signal 11 in OpenROAD; its eighth and ninth rounds give setup misses earlier
+launch clocks, faster delay cells and larger drive strengths on their slowest stages, slew misses a
+buffer and late port registers an earlier clock (flow/eco_repair_late.tcl); its tenth round buffers
+the pins over the antenna rule, its eleventh routes contract 1's unused read-port ties with a met4
+jumper at the pin, its twelfth puts diodes and its thirteenth buffers at the pins still over the
+rule. The final stage fills the thirteenth round's database. The figures below marked record 27
+are of that database, from its own checks (`make own-checks-final`) and a sign-off run without
+`--record` (`signoff run signoff/shaper_final.toml --out build/signoff_final_pre`) at commit
+3aa0bb5, before the base's database existed; the others are record 25's, on the RTL before the
+activation's mend. The picture above is run 21's final database (`make final-picture`, record 27).
+[runs/final_congestion.png](runs/final_congestion.png) is the usage map of run 21's global-route
+stage.
 
 | target (the specification's) | final revision | run |
 |---|---|---|
-| about 36,000 cells at synthesis | 33,196 standard cells | signoff size, record 25 |
-| testbench, mutants, coverage | every bench run passes (16 of 16 items, the base's runs with the idle flows' activation cases and the catch-up runs); all mutants caught; 99.7% of lines, 98.6% of branches | CI's sign-off runs, record 26 |
-| the base's outline, pins, pin order and met5 grid | [frozen] 5 of 5 against the base's final database | signoff frozen, record 25 |
-| 75 MHz at ss | met: WNS +0.077 ns (flow's extraction +0.077 ns; seventh ECO round -0.014 ns, first -0.904 ns, run 19 -4.349 ns) | signoff slack, record 25 |
-| hold at every corner | met: +0.052 ns at ff, +0.077 ns at tt, +0.364 ns at ss | signoff slack, record 25 |
-| slew, load, antennas | met: no pin over a slew, load or fanout limit at any corner, no antenna net (seventh ECO round: one slew pin; first: 16, 4 and 220) | signoff electrical and antenna, record 25 |
-| clock skew, port registers, clock-pin slew | sign-off: port registers within 0.439 ns of the mean at ss, 0.260 ns at tt, 0.153 ns at ff (met; seventh round 18 over, worst 0.825 ns), clock-pin slew at most 139.6 ps at tt (met); clock check: skew 1.402 ns at ss and 0.867 ns at tt (not met), 0.555 ns at ff | signoff clocks and `make clock-check`, record 25 |
+| about 36,000 cells at synthesis | 30,373 standard cells | signoff size, record 27 |
+| testbench, mutants, coverage | every bench run passes (16 of 16 items, the base's runs with the idle flows' activation cases and the catch-up runs); all mutants caught; coverage passes | signoff bench, mutants, coverage, record 27 |
+| the base's outline, pins, pin order and met5 grid | not judged on the present RTL: the base's final database does not exist yet (frozen: error) | signoff frozen, record 27 |
+| 75 MHz at ss | met: WNS +0.016 ns (estimate across SRAM arcs; flow's extraction +0.016 ns; fifth round -0.281 ns) | signoff slack, record 27 |
+| hold at every corner | met: +0.050 ns worst | signoff slack, record 27 |
+| slew, load, antennas | met: no pin over a slew, load or fanout limit at any corner, no antenna net | signoff electrical and antenna, record 27 |
+| clock skew, port registers, clock-pin slew | sign-off clocks pass (16 of 16); clock check: skew 1.192 ns at ss and 0.730 ns at tt (not met), 0.461 ns at ff; port registers within 0.399 ns of the mean at ss | signoff clocks and `make clock-check`, record 27 |
 | 46% utilization in the base's outline | 16.8% (not met, finding R17) | floorplan check, run 19 |
 | E path at most 80% of the period after placement | 90% into stage 3 (0.962 ns of slack) and 84% from it (not met); the activation's test into the splice 87% (1.398 ns) | run 21, record 26 |
-| DRC, LVS, rtl, gate-level runs, IR drop | pass; IR drop 0.653% (11.7 mV) at 81.6 mW on the workload run (estimate, as for the base) | signoff, record 25 |
-| scan flush, reset check, views | 8 of 8, 7 of 7, 59 of 59; own checks 11 of 12 (the clock check fails) | own checks, record 25 |
+| DRC, LVS, rtl, gate-level runs, IR drop | pass (gate-level 24 of 24); power 79.4 mW on the workload run (estimate, as for the base) | signoff, record 27 |
+| scan flush, reset check, views | 8 of 8, 7 of 7, views pass; own checks 11 of 12 (the clock check fails) | own checks, record 27 |
 
 The release is not done: neither revision signs off, and no commit is tagged v1.0. The release runs
 on the closing run's databases (`signoff run ... --release`, runs, record 25) end in SIGNOFF FAIL
@@ -214,7 +234,7 @@ routing and the ECO), so that runs repeat.
 |---|---|
 | `make ci` | the CI run of both revisions, in six lanes side by side, each with its log in build/ci-LANE.log, and the count in build/ci-summary.txt. For the base: the model cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan to placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed point check, each with its bad-input test. For the final revision: the patched copy, the lock, design and bench groups, the coverage group and the mutants group of signoff/shaper_final.toml as three sign-off runs side by side, its synthesis and placement, and `signoff run --early` on its placed database |
 | `make synth` | ORFS synthesis into build/synth/ |
-| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco-route`, `eco`, `eco2-repair`, `eco2-route`, `eco2`, `clock-round`, `eco3-repair`, `eco3-route`, `eco3`, `diodes`, `eco4-repair`, `eco4-route`, `eco4`, `eco5-repair`, `eco5-route`, `eco5`, `diodes2`, `eco6-repair`, `eco6-route`, `eco6`, `eco7-repair`, `eco7-route`, `eco7`, `eco8-repair`, `eco8-route`, `eco8`, `eco9` ... `eco11`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes; the ECO rounds repair on the extracted wires of the database before them and route what they changed among the kept wires: the clock stage copies or moves slow clock drivers, the diode stage puts in diodes after routing, the fourth round repairs on calibrated wire estimates, the fifth first delays early port registers' clocks, buffers SRAM read data pins near their load limit and copies clock drivers still over their slew limit, the sixth puts diodes at the pins that the antenna report marks, the seventh a buffer and a diode at each pin still over the rule, and the eighth routes each tie net still over the rule with a met4 jumper at the pin (`diodes2`, on which repair_antennas stops with signal 11, is not on the way to the final stage); the base's ninth to eleventh rounds trim the clock tree's ends; the final revision's eighth and ninth give setup misses faster delay cells and earlier launch clocks, slew misses a buffer and late port registers an earlier clock; the final stage fills the eleventh round's database on the base and the ninth's on the final revision (`PNR_FINAL_INPUT`) |
+| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco-route`, `eco`, `eco2-repair`, `eco2-route`, `eco2`, `clock-round`, `eco3-repair`, `eco3-route`, `eco3`, `diodes`, `eco4-repair`, `eco4-route`, `eco4`, `eco5-repair`, `eco5-route`, `eco5`, `diodes2`, `eco6-repair`, `eco6-route`, `eco6`, `eco7-repair`, `eco7-route`, `eco7`, `eco8-repair`, `eco8-route`, `eco8`, `eco9` ... `eco11`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes; the ECO rounds repair on the extracted wires of the database before them and route what they changed among the kept wires: the clock stage copies or moves slow clock drivers, the diode stage puts in diodes after routing, the fourth round repairs on calibrated wire estimates, the fifth first delays early port registers' clocks, buffers SRAM read data pins near their load limit and copies clock drivers still over their slew limit, the sixth puts diodes at the pins that the antenna report marks, the seventh a buffer and a diode at each pin still over the rule, and the eighth routes each tie net still over the rule with a met4 jumper at the pin (`diodes2`, on which repair_antennas stops with signal 11, is not on the way to the final stage); the base's ninth to eleventh rounds trim the clock tree's ends; the final revision's eighth and ninth give setup misses faster delay cells and earlier launch clocks, slew misses a buffer and late port registers an earlier clock; the final revision's eighth and ninth also upsize the slowest stages of setup misses, and its tenth to thirteenth buffer antenna pins, route tie nets with a jumper, and put diodes and then buffers at pins still over the rule; the base's chain runs eco to eco3 and eco5 to eco8 (`PNR_ECO5_INPUT`), and the final stage fills the base's eighth round's database and the final revision's thirteenth (`PNR_FINAL_INPUT`) |
 | `make views`, `views-check-bad` | the hand-off views of the base from its routed database into build/pnr/views/, with their check and its bad-input test |
 | `make floorplan-check` | the floorplan and scan check on the placed database |
 | `make power-sources-check`, `power-sources-update` | the IR feed points of signoff/shaper.toml against the grid database, and their rewrite |
@@ -223,7 +243,7 @@ routing and the ECO), so that runs repeat.
 | `make scan-flush reset-xcheck` | the scan shift simulation through every chain and the four-state reset check |
 | `make picture`, `final-picture` | runs/layout.png and runs/congestion.png, and the final revision's runs/final_layout.png and runs/final_congestion.png |
 | `make signoff` | both revisions to GDS from a clean checkout, their layouts side by side, then for each revision, the two side by side: the project's own checks (scan flush, reset check, clock check, floorplan and scan check, IR feed points, views), each with its bad-input test, on its final netlist and database, and its whole sign-off run with `--record`; `make signoff-base` and `signoff-final` do one revision, `make own-checks-base` and `own-checks-final` only its own checks |
-| `make final-sources`, `final-synth`, `final-place` ... `final-eco`, `final-eco2`, `final-eco3`, `final-diodes`, `final-eco4`, `final-eco5`, `final-diodes2`, `final-eco6`, `final-eco7`, `final-eco8`, `final-eco9`, `final-gds`, `final-views`, `final-early`, `ci-signoff-final-bench`, `ci-signoff-final-coverage`, `ci-signoff-final-mutants` | the final revision's patched copy, its synthesis, its layout stages into build/final/pnr/ (run through flow/stage_hook.tcl), its views, its `--early` run on the placed database and its three CI sign-off runs |
+| `make final-sources`, `final-synth`, `final-place` ... `final-eco`, `final-eco2`, `final-eco3`, `final-diodes`, `final-eco4`, `final-eco5`, `final-diodes2`, `final-eco6`, `final-eco7`, `final-eco8`, `final-eco9` ... `final-eco13`, `final-gds`, `final-views`, `final-early`, `ci-signoff-final-bench`, `ci-signoff-final-coverage`, `ci-signoff-final-mutants` | the final revision's patched copy, its synthesis, its layout stages into build/final/pnr/ (run through flow/stage_hook.tcl), its views, its `--early` run on the placed database and its three CI sign-off runs |
 
 The test command that CI calls is `bash .ci/run`, which runs `make ci`. On a clean clone at commit
 335d8da it passed 17 of 17 steps in 24 minutes, over the 20-minute aim, while two layouts were
