@@ -10,10 +10,9 @@ constant-rate catch-up.
 
 ![Routed base revision](runs/layout.png)
 
-The picture is run 16's routed base revision after its eighth ECO round, of the RTL before the
-activation's mend (commit 0ed356a; `make picture` on the final stage's database; runs, records 24
-and 25; [runs/](runs/runs.rst)). The layout of the present RTL (run 20) has not reached its final
-stage. The picture shows contract 0..2 and the queue in the north row, state A, state B,
+The picture is run 20's routed base revision of the present RTL after its eighth ECO round
+(`make picture` on the final stage's database at commit 54357ae; runs, record 27;
+[runs/](runs/runs.rst)). The picture shows contract 0..2 and the queue in the north row, state A, state B,
 the wheel and the two link memories in the south row, the scheduler and queue logic in the channel
 between them. [runs/congestion.png](runs/congestion.png) is the global router's usage map of the
 global-route stage.
@@ -74,21 +73,19 @@ builds and tests both (runs, record 26). Both revisions are being laid out again
 now leaves the setup repair out of its second to fifth rounds as well, since its second round's
 repair_timing stopped with signal 11.
 
-Status of the layouts of the present RTL (record 27, figures at commit 3aa0bb5): the final
-revision is routed to GDS after thirteen ECO rounds. Its sign-off run without `--record` passed 28
-groups: slack (+0.016 ns setup at ss, +0.050 ns hold, estimates across SRAM arcs), electrical,
-antenna, DRC, LVS, clocks, bench, gate-level runs, mutants, coverage, rtl, IR; it failed frozen,
-since the base's final database it compares did not exist yet, and record, whose figures are record
-25's layout; the die area goal is open as before. Its own checks pass 11 of 12: the clock check
-fails on skew (1.192 ns at ss, 0.730 ns at tt against 0.7 ns). Its eighth and ninth rounds now upsize
-the slow stages of setup misses, since repair_timing -setup is left out there, and its tenth to
-thirteenth rounds mend one slew pin, contract 1's tie nets and a register data net over the
-antenna rule. The base's chain was cut to the rounds eco to eco3 and eco5 to eco8 (commit 6618c62),
-since each of its ECO routings took 15 to 80 minutes: its diode stage, fourth round and clock trim
-rounds are left out. At this landing the base is in its eighth round, with setup -0.050 ns and two
-pins over a limit after its seventh, which no later stage of its chain repairs; it has no final
-database, own check or sign-off run yet, so neither revision has a sign-off run of record on the
-present RTL.
+Status of the layouts of the present RTL (record 27, sign-off runs with `--record` at commit
+54357ae): the final revision ends in SIGNOFF OPEN with the die area goal as the only open item (29
+groups pass: setup +0.016 ns at ss, hold +0.050 ns, estimates across SRAM arcs; electrical,
+antenna, frozen, DRC, LVS, clocks, bench, gate-level runs). The base ends in SIGNOFF FAIL on
+electrical alone besides the die area goal: one nor2_1 (`_39997_`, the enable of
+`u_departure.g_shadow[21].u_alloc_gate`) at 1.49 ns of slew against 1.479 ns and 51.46 fF against
+50.36 fF at ss; setup +0.055 ns and hold +0.049 ns pass. The base's chain was cut to the rounds eco
+to eco3 and eco5 to eco8 (commit 6618c62), since each of its ECO routings took 15 to 80 minutes, so
+no round after its seventh repairs that pin, and its clock trim rounds are left out. Own checks:
+11 of 12 on each; the clock check fails on skew at ss, base 0.705 ns, final revision 1.192 ns
+(0.730 ns at tt) against 0.7 ns. The final revision's eighth and ninth rounds now upsize the slow
+stages of setup misses, since repair_timing -setup is left out there, and its tenth to thirteenth
+rounds mend one slew pin, contract 1's tie nets and a register data net over the antenna rule.
 
 On the RTL before the mend (commit 0ed356a, record 25) both revisions ended in SIGNOFF OPEN with
 the die area goal as the only open item (base: 28 checks pass; final revision: 29). On each, setup
@@ -140,11 +137,10 @@ Closed since run 13:
   as sign-off does (1,126 registers).
 
 Open:
-- The layouts and sign-off of the present RTL (runs 20 and 21, records 26 and 27): the base has no
-  final database (setup -0.050 ns and two pins over a limit after its seventh round, which its
-  chain does not repair again); the final revision's sign-off run with `--record` waits for the
-  base's database. The figures of the base's table above, other than the testbench's and the E
-  path's, are of the RTL before the mend; the final revision's table gives record 27's.
+- The base's layout of the present RTL fails sign-off on one pin's slew and load (record 27): a
+  repair round after its seventh is needed. The figures of the base's table above, other than the
+  testbench's and the E path's, are of the RTL before the mend (record 27 gives the present
+  layout's); the final revision's table gives record 27's.
 - CI took 24 minutes on a clean clone at commit 335d8da with the machine loaded (21 minutes at
   commit 03b380f), over its 20-minute aim: the final revision's bench models take 12 minutes or
   more each to compile.
@@ -194,9 +190,8 @@ buffer and late port registers an earlier clock (flow/eco_repair_late.tcl); its 
 the pins over the antenna rule, its eleventh routes contract 1's unused read-port ties with a met4
 jumper at the pin, its twelfth puts diodes and its thirteenth buffers at the pins still over the
 rule. The final stage fills the thirteenth round's database. The figures below marked record 27
-are of that database, from its own checks (`make own-checks-final`) and a sign-off run without
-`--record` (`signoff run signoff/shaper_final.toml --out build/signoff_final_pre`) at commit
-3aa0bb5, before the base's database existed; the others are record 25's, on the RTL before the
+are of that database, from its own checks (`make own-checks-final`) and its sign-off run with
+`--record` at commit 54357ae (SIGNOFF OPEN, die area alone); the others are record 25's, on the RTL before the
 activation's mend. The picture above is run 21's final database (`make final-picture`, record 27).
 [runs/final_congestion.png](runs/final_congestion.png) is the usage map of run 21's global-route
 stage.
@@ -205,7 +200,7 @@ stage.
 |---|---|---|
 | about 36,000 cells at synthesis | 30,373 standard cells | signoff size, record 27 |
 | testbench, mutants, coverage | every bench run passes (16 of 16 items, the base's runs with the idle flows' activation cases and the catch-up runs); all mutants caught; coverage passes | signoff bench, mutants, coverage, record 27 |
-| the base's outline, pins, pin order and met5 grid | not judged on the present RTL: the base's final database does not exist yet (frozen: error) | signoff frozen, record 27 |
+| the base's outline, pins, pin order and met5 grid | [frozen] 5 of 5 against the base's final database | signoff frozen, record 27 |
 | 75 MHz at ss | met: WNS +0.016 ns (estimate across SRAM arcs; flow's extraction +0.016 ns; fifth round -0.281 ns) | signoff slack, record 27 |
 | hold at every corner | met: +0.050 ns worst | signoff slack, record 27 |
 | slew, load, antennas | met: no pin over a slew, load or fanout limit at any corner, no antenna net | signoff electrical and antenna, record 27 |
