@@ -23,9 +23,10 @@ The RTL changed after the closing run of record 25: at commit f03f7f7 an idle fl
 takes its E from its TATs and contract as the scheduler reads them in the take slot, in place of
 an E kept in its queue word (runs, record 26). The rows of the testbench, mutants, coverage and
 the E path give the present RTL's figures (record 26). Every other figure below is record 25's, of
-the RTL of commit 0ed356a, and describes the layout before that change: the base's layout of the
-present RTL (run 20) has not reached its final stage; the final revision's (run 21) is in its own
-table below (record 27).
+the RTL of commit 0ed356a, and describes the layout before that change. The base's layout of the
+present RTL (run 20) was signed off at commit 54357ae with SIGNOFF FAIL on one pin's slew and load
+(setup +0.055 ns, hold +0.049 ns, skew 0.705 ns at ss; record 27, and Status below); the final
+revision's (run 21) is in its own table below (record 27).
 
 Record 25's figures are from its closing run: `make signoff` at commit 0ed356a, started
 unattended on an empty build/ on a new machine, built both revisions to GDS and ran each one's own
@@ -60,8 +61,9 @@ views, so every slack that crosses an SRAM arc is an estimate.
 
 ## Status
 
-Nothing is signed off: no run has given SIGNOFF PASS, and the present RTL has had no sign-off run
-of its layout.
+Nothing is signed off: no run has given SIGNOFF PASS. On the present RTL the final revision is in
+SIGNOFF OPEN (die area goal alone) and the base in SIGNOFF FAIL (one pin's slew and load), both
+from commit 54357ae (runs, record 27).
 
 The present RTL (commit f03f7f7) mends the activation of an idle flow, whose E kept in the queue
 word went stale after a wait correction, a commit or a wrap of the slot count, so that a departure
