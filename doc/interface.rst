@@ -290,6 +290,10 @@ Throughput and starvation
 - With a backlog of eligible cells of flows that are not parked, and ``depart_ready`` high in the
   last 512 slots, one descriptor leaves in each slot, 15 M/s. A flow is parked when it is put on the
   wheel for an E more than 511 slots ahead.
+- A commit that narrows the contract of a flow on the wheel, or of an idle flow in the slot that
+  takes its cell, can leave the slot of that flow's next pop without a transfer. For the cells of
+  other flows that wait in that slot, the allowance of two slots in the starvation rule grows by
+  one.
 - With ``depart_ready`` high and the contracts of the flows with cells queued adding up to less than
   one cell per slot, a flow with a cell waiting is not starved. Let e be the earliest slot its head
   cell may leave: the latest of the slot after the arrival unit took it, the slot after the flow's

@@ -162,9 +162,6 @@ Open:
   against 80% (record 26; 88% and 92% in runs 16 and 19): the 1.5 ns slew limit leaves weak
   drivers on the stage-2 adders, and placement repairs no setup. The final revision's tolerance
   select lies on the same path.
-- A commit that narrows the contract of a listed flow, or of an idle flow in its take slot, can
-  leave that flow's next pop without a departure (found by reading the design; no bench run
-  covers it; record 26).
 - A parked list that finds the list queue full waits one more turn of the wheel, up to 576 slots
   past the starvation bound (509 measured), never early.
 - The base's clock trim rounds are out of its chain (record 27), so its skew is not trimmed on the
