@@ -390,12 +390,13 @@ $(PNR_ECO10_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO10_R
 $(PNR_ECO11_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO11_ROUTE_ODB) pnr-force
 	$(call pnr_stage,9_eco11,flow/eco.tcl,PNR_ECO_STAGE=9_eco11 PNR_ECO_ANTENNA_ROUNDS=$(PNR_ECO_ANTENNA_ROUNDS))
 
-# PNR_FINAL_INPUT names the stage whose database the final stage fills: the base's eighth ECO
-# round's, after its tie routes (the final revision's thirteenth, flow/final.mk). The base's chain runs
-# the rounds eco to eco3, eco5 to eco8: on its layout of the present RTL each ECO routing took 15 to
-# 75 minutes, so the diode stage, the fourth round and the clock trim rounds (ninth to eleventh) are
-# left out of it and the skew stays open (runs, record 27).
-PNR_FINAL_INPUT ?= 9_eco8
+# PNR_FINAL_INPUT names the stage whose database the final stage fills: the base's ninth ECO
+# round's, whose repair trims the clock tree's ends and mends the pins that the eighth round left
+# over a limit (the final revision's thirteenth, flow/final.mk). The base's chain runs the rounds
+# eco to eco3, eco5 to eco9: on its layout of the present RTL each ECO routing took 15 to 80
+# minutes, so the diode stage, the fourth round and the tenth and eleventh rounds are left out of
+# it (runs, record 28).
+PNR_FINAL_INPUT ?= 9_eco9
 $(PNR_FINAL_ODB): flow/final.tcl flow/common.tcl $(PNR_DIR)/$(PNR_FINAL_INPUT).odb pnr-force
 	$(call pnr_stage,final,flow/final.tcl)
 
