@@ -303,7 +303,8 @@ $(PNR_ECO9_ODB): flow/eco.tcl $(ECO_ROUTE_SCRIPTS) $(ECO_SCRIPTS) $(PNR_ECO9_ROU
 # TENTH AND ELEVENTH ROUNDS
 # The base's tenth and eleventh rounds each trim its tree once more, after diodes at the pins that
 # the round before's antenna report marks (flow/eco_repair_trim_diodes.tcl), on that round's
-# routed result: its routing moves a few sinks out of the window again.
+# routed result: its routing moves a few sinks out of the window again. Neither is on the way to the
+# base's final stage (PNR_FINAL_INPUT below).
 # The final revision's tenth round puts a buffer and a diode at each pin that its ninth round's
 # antenna report marks over the rule, tied pins left out (flow/eco_repair_antenna.tcl, the seventh
 # round's script): its ninth round's slew buffer, beside the driver, left the far SRAM address pin

@@ -10,8 +10,8 @@ constant-rate catch-up.
 
 ![Routed base revision](runs/layout.png)
 
-The picture is run 20's routed base revision of the present RTL after its eighth ECO round
-(`make picture` on the final stage's database at commit 54357ae; runs, record 27;
+The picture is run 20's routed base revision of the present RTL after its ninth ECO round
+(`make picture` on the final stage's database at commit 192890d; runs, record 28;
 [runs/](runs/runs.rst)). The picture shows contract 0..2 and the queue in the north row, state A, state B,
 the wheel and the two link memories in the south row, the scheduler and queue logic in the channel
 between them. [runs/congestion.png](runs/congestion.png) is the global router's usage map of the
@@ -19,75 +19,67 @@ global-route stage.
 
 ## Targets and results
 
-The RTL changed after the closing run of record 25: at commit f03f7f7 an idle flow's activation
-takes its E from its TATs and contract as the scheduler reads them in the take slot, in place of
-an E kept in its queue word (runs, record 26). The rows of the testbench, mutants, coverage and
-the E path give the present RTL's figures (record 26). Every other figure below is record 25's, of
-the RTL of commit 0ed356a, and describes the layout before that change. The base's layout of the
-present RTL (run 20) was signed off at commit 54357ae with SIGNOFF FAIL on one pin's slew and load
-(setup +0.055 ns, hold +0.049 ns, skew 0.705 ns at ss; record 27, and Status below); the final
-revision's (run 21) is in its own table below (record 27).
-
-Record 25's figures are from its closing run: `make signoff` at commit 0ed356a, started
-unattended on an empty build/ on a new machine, built both revisions to GDS and ran each one's own
-checks (`make own-checks-base`, `own-checks-final`) and sign-off run (`signoff run ... --record`)
-in 4 h 35 min. The base's database is run 16's layout after eight repair rounds on its extracted
-wires, a clock stage and a diode stage, each routing only what it changed among the kept wires
-(`9_eco8`); it and every base figure equal those of record 24. Timing at ss_100C_1v60 rests partly on the SRAMs' typical-only
-views, so every slack that crosses an SRAM arc is an estimate.
+The figures below are of the present RTL (commit f03f7f7, where an idle flow's activation takes
+its E from its TATs and contract as the scheduler reads them in the take slot; runs, record 26).
+The base's layout is run 20 after nine ECO rounds, each routing only what it changed among the
+kept wires (the first three, the fifth to eighth and the ninth, which trims the clock tree's ends;
+`9_eco9`). Its figures come from its own checks (`make own-checks-base`) and its sign-off run
+(`signoff run signoff/shaper.toml ... --record`) at commit 192890d, SIGNOFF OPEN with the die
+area goal as the only open item (record 28); the rows of the testbench, mutants, coverage and the
+E path are record 26's. Timing at ss_100C_1v60 rests partly on the SRAMs' typical-only views, so
+every slack that crosses an SRAM arc is an estimate, as are power and IR drop.
 
 | target (the specification's) | base | run |
 |---|---|---|
-| 75 MHz at ss, 1.60 V, 100 C, 0.4 ns setup uncertainty, 5% OCV | met: WNS +0.065 ns (flow's extraction +0.038 ns; fourth ECO round +0.046 ns; run 16 -0.697 ns) | signoff slack, record 25 |
-| hold at every corner, 50 ps uncertainty | met: +0.049 ns at ff, +0.085 ns at tt, +0.259 ns at ss (run 16: -0.058 ns at ff) | signoff slack, record 25 |
-| one departure and one arrival per slot (15.0 per us each) | 15.0 and 15.0 per us | signoff bench, workload run |
-| about 33,000 cells (FIFO depth 16..48) | 29,816 standard cells at FIFO depth 48 | signoff size |
-| 46% utilization (final), about 43% (base), outline about 4:1 | 15.7% at placement in a 4,161.16 x 1,188.64 um core (3.50:1), die 5,038,420 um2 against the goal of 3,900,000 um2: not met (runs 14 and 15, finding R17) | floorplan check and signoff goals |
-| core clock skew within 0.7 ns, port registers within 0.5 ns of the mean | skew 1.055 ns at ss (not met), 0.545 ns at tt, 0.334 ns at ff; port registers within 0.352 ns of the mean at ss (met; fourth round 0.529 ns), 0.190 ns at tt, 0.115 ns at ff; the clock trim rounds, not yet in the base's chain, gave 0.682 ns at ss in a scratch run (record 25) | `make clock-check` and signoff clocks, record 25 |
-| clock-pin slew at tt within 150 ps | met on every register clock pin (worst 137.5 ps) | signoff clocks, record 25 |
-| static IR drop within 3% per rail, 3 mW per SRAM | 0.662% (11.9 mV) at 79.3 mW on the workload run, fed at the 40 met5 strap ends of each rail (estimate: the SRAMs' power is their Liberty's and the 3 mW each) | signoff ir, record 25 |
-| signals on met1 to met4, power on met4 with met5 straps | held by the floorplan check; DRC, routing check and LVS pass | signoff, record 25 |
-| slew, load and antennas on the routed wires | met: no pin over a slew, load or fanout limit at any corner, no net over the antenna rule (fourth round: 1 load and 24 antenna nets; run 16: 230, 34 and 123) | signoff electrical and antenna, record 25 |
-| pins: buffer manager north, uplink egress south, register port, scan and clocks west, none east | held by the floorplan check | floorplan check, record 25 |
-| testbench on RTL | 16 of 16 items pass, with the idle flows' activation cases in the corner and stall runs | signoff bench, record 26 |
-| mutants (85% of 30, 70% of 20 in control logic) | all caught (100% and 100% in control logic) | signoff mutants, record 26 |
-| coverage, 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff coverage, record 26 |
-| gate-level runs | 24 of 24 items pass: all runs on the synthesized and the routed netlist | signoff gatesim, record 25 |
-| netlist against the RTL | the rtl check passes (7 of 7) | signoff rtl, record 25 |
+| 75 MHz at ss, 1.60 V, 100 C, 0.4 ns setup uncertainty, 5% OCV | met: WNS +0.108 ns (estimate across SRAM arcs; the flow's extraction -0.051 ns on a path from `depart_ready`, see Open) | signoff slack, record 28 |
+| hold at every corner, 50 ps uncertainty | met: +0.054 ns at ff, +0.122 ns at tt, +0.321 ns at ss | signoff slack, record 28 |
+| one departure and one arrival per slot (15.0 per us each) | 15.0 and 15.0 per us | signoff bench, workload run, record 28 |
+| about 33,000 cells (FIFO depth 16..48) | 28,650 standard cells at synthesis at FIFO depth 48 | signoff size, record 28 |
+| 46% utilization (final), about 43% (base), outline about 4:1 | 15.5% at placement in a 4,161.16 x 1,188.64 um core (3.50:1), die 5,038,420 um2 against the goal of 3,900,000 um2: not met (runs 14 and 15, finding R17) | floorplan check and signoff goals, record 28 |
+| core clock skew within 0.7 ns, port registers within 0.5 ns of the mean | met: skew 0.660 ns at ss, 0.395 ns at tt, 0.263 ns at ff; port registers within 0.240 ns of the mean at ss, 0.161 ns at tt, 0.099 ns at ff | `make clock-check` and signoff clocks, record 28 |
+| clock-pin slew at tt within 150 ps | met on every register clock pin (worst 138.9 ps) | signoff clocks, record 28 |
+| static IR drop within 3% per rail, 3 mW per SRAM | 0.650% (11.7 mV) on VDD and 0.634% on VSS at 78.9 mW on the workload run, fed at the 40 met5 strap ends of each rail (estimate: the SRAMs' power is their Liberty's and the 3 mW each) | signoff ir and power, record 28 |
+| signals on met1 to met4, power on met4 with met5 straps | held by the floorplan check; DRC, routing check and LVS pass | signoff, record 28 |
+| slew, load and antennas on the routed wires | met: no pin over a slew, load or fanout limit at any corner, no net over the antenna rule | signoff electrical and antenna, record 28 |
+| pins: buffer manager north, uplink egress south, register port, scan and clocks west, none east | held by the floorplan check | floorplan check, record 28 |
+| testbench on RTL | 16 of 16 items pass, with the idle flows' activation cases in the corner and stall runs | signoff bench, records 26 and 28 |
+| mutants (85% of 30, 70% of 20 in control logic) | all caught (100% and 100% in control logic) | signoff mutants, records 26 and 28 |
+| coverage, 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff coverage, records 26 and 28 |
+| gate-level runs | 24 of 24 items pass: all runs on the synthesized and the routed netlist | signoff gatesim, record 28 |
+| netlist against the RTL | the rtl check passes (7 of 7) | signoff rtl, record 28 |
 | E path at most 80% of the period after placement | 84% into the scheduler's stage 3 (1.726 ns of slack) and 84% from it (not met); the activation's test into the splice 84% (1.755 ns) | run 20, record 26 |
-| scan: full scan, chains by location, flushed on the final netlist | 8 chains of 952 to 953 flops on core_clk and 78 on mgmt_clk; the flush passes (8 of 8) | `make scan-flush`, record 25 |
-| no control output unknown after reset (four-state simulation) | 7 of 7 outputs known | `make reset-xcheck`, record 25 |
-| hand-off views | GDS, LEF, Liberty at ss, tt and ff (one corner a session), netlists with and without supplies, SPEF per corner, SDC per mode and pin file build; 59 of 59 checks | `make views`, record 25 |
+| scan: full scan, chains by location, flushed on the final netlist | 7 chains of 949 to 950 flops on core_clk and 78 on mgmt_clk; the flush passes (8 of 8) | `make scan-flush`, record 28 |
+| no control output unknown after reset (four-state simulation) | 7 of 7 outputs known | `make reset-xcheck`, record 28 |
+| hand-off views | GDS, LEF, Liberty at ss, tt and ff (one corner a session), netlists with and without supplies, SPEF per corner, SDC per mode and pin file build; 59 of 59 checks | `make views`, record 28 |
 
 ## Status
 
-Nothing is signed off: no run has given SIGNOFF PASS. On the present RTL the final revision is in
-SIGNOFF OPEN (die area goal alone) and the base in SIGNOFF FAIL (one pin's slew and load), both
-from commit 54357ae (runs, record 27).
+Nothing is signed off: no run has given SIGNOFF PASS. On the present RTL both revisions are in
+SIGNOFF OPEN with the die area goal as the only open item: the base from commit 192890d (record
+28), the final revision from commit 54357ae (record 27). Own checks: 12 of 12 on the base, 11 of
+12 on the final revision, whose clock check fails on skew.
 
 The present RTL (commit f03f7f7) mends the activation of an idle flow, whose E kept in the queue
 word went stale after a wait correction, a commit or a wrap of the slot count, so that a departure
 slot was lost or the flow left a slot late. The testbench brings idle flows back after each of
 those (the corner and stall runs); each case fails on the RTL before the mend, in both revisions
 and at FIFO depth 16, and passes now. Bench, mutants and coverage pass on both revisions, and CI
-builds and tests both (runs, record 26). Both revisions are being laid out again from this RTL
-(runs 20 and 21, record 26) with the ECO rounds that closed the earlier layouts; the final revision
-now leaves the setup repair out of its second to fifth rounds as well, since its second round's
-repair_timing stopped with signal 11.
+builds and tests both (runs, record 26). Both revisions were laid out again from this RTL (runs 20
+and 21) with the ECO rounds that closed the earlier layouts.
 
-Status of the layouts of the present RTL (record 27, sign-off runs with `--record` at commit
-54357ae): the final revision ends in SIGNOFF OPEN with the die area goal as the only open item (29
-groups pass: setup +0.016 ns at ss, hold +0.050 ns, estimates across SRAM arcs; electrical,
-antenna, frozen, DRC, LVS, clocks, bench, gate-level runs). The base ends in SIGNOFF FAIL on
-electrical alone besides the die area goal: one nor2_1 (`_39997_`, the enable of
-`u_departure.g_shadow[21].u_alloc_gate`) at 1.49 ns of slew against 1.479 ns and 51.46 fF against
-50.36 fF at ss; setup +0.055 ns and hold +0.049 ns pass. The base's chain was cut to the rounds eco
-to eco3 and eco5 to eco8 (commit 6618c62), since each of its ECO routings took 15 to 80 minutes, so
-no round after its seventh repairs that pin, and its clock trim rounds are left out. Own checks:
-11 of 12 on each; the clock check fails on skew at ss, base 0.705 ns, final revision 1.192 ns
-(0.730 ns at tt) against 0.7 ns. The final revision's eighth and ninth rounds now upsize the slow
-stages of setup misses, since repair_timing -setup is left out there, and its tenth to thirteenth
-rounds mend one slew pin, contract 1's tie nets and a register data net over the antenna rule.
+Base (run 20, record 28): its chain runs the rounds eco to eco3 and eco5 to eco9 (commits 6618c62
+and 192890d), since each of its ECO routings took 15 to 80 minutes; its ninth round trims the
+clock tree's ends and mended the one pin that the seventh round had left over its slew and load
+limits. Sign-off at commit 192890d passes 28 groups: setup +0.108 ns at ss, hold +0.054 ns
+(estimates across SRAM arcs), electrical, antenna, DRC, LVS, clocks, bench, gate-level runs. Its
+own clock check gives 0.660 ns of skew at ss.
+
+Final revision (run 21, record 27): sign-off at commit 54357ae passes 29 groups (setup +0.016 ns,
+hold +0.050 ns, frozen 5 of 5 against the base's final database of record 27). Its second to
+thirteenth rounds leave out repair_timing -setup, which stopped with signal 11; its eighth and
+ninth rounds upsize the slow stages of setup misses, and its tenth to thirteenth rounds mend one
+slew pin, contract 1's tie nets and a register data net over the antenna rule. Its own clock check
+fails on skew: 1.192 ns at ss and 0.730 ns at tt against 0.7 ns.
 
 On the RTL before the mend (commit 0ed356a, record 25) both revisions ended in SIGNOFF OPEN with
 the die area goal as the only open item (base: 28 checks pass; final revision: 29). On each, setup
@@ -106,7 +98,9 @@ state machine recoding and ROM merging (run 13's rtl check). The outline is unch
 Closed since run 13:
 - The rtl check's misses, at their cause in synthesis (record 12).
 - The flow times and repairs on sign-off's corners and extraction (record 13). Its report of each
-  routed database lies within 30 ps of sign-off's slack (record 23: +0.038 ns against +0.065 ns).
+  routed database lay within 30 ps of sign-off's slack (record 23: +0.038 ns against +0.065 ns);
+  on the base of record 28 it gives -0.051 ns on an input port's path against sign-off's +0.108 ns
+  (see Open).
 - The design-wide slew limit is the cells' own; only the SRAM address and mask pins keep 0.5 ns,
   which took 90,000 um2 of cells out of the routed base (record 11).
 - The IR feed points are generated from the grid and checked (`make power-sources-check`), and the
@@ -137,35 +131,32 @@ Closed since run 13:
   or two tree levels higher (a leaf moved up, or a clock tap beside the register); sign-off then
   passes slack (+0.077 ns), electrical and clocks. The own port-register list counts the scan ports,
   as sign-off does (1,126 registers).
+- The base's layout of the present RTL (record 28): its ninth round mended the last pin over a
+  slew and load limit and trimmed the skew at ss from 0.705 ns to 0.660 ns; SIGNOFF OPEN on the die
+  area goal alone, own checks 12 of 12.
 
 Open:
-- The base's layout of the present RTL fails sign-off on one pin's slew and load (record 27): a
-  repair round after its seventh is needed. The figures of the base's table above, other than the
-  testbench's and the E path's, are of the RTL before the mend (record 27 gives the present
-  layout's); the final revision's table gives record 27's.
-- CI took 24 minutes on a clean clone at commit 335d8da with the machine loaded (21 minutes at
-  commit 03b380f), over its 20-minute aim: the final revision's bench models take 12 minutes or
-  more each to compile.
-- Utilization and outline (design review, finding R17): 15.7% at placement in run 13's outline, and
-  the die is 29% over its goal. Two new floorplans at the die bound overflowed at global route
+- CI took 1,386 s (23 minutes) in its run on commit f6c9e18, over its 20-minute aim: the final
+  revision's bench models take 12 minutes or more each to compile.
+- Utilization and outline (design review, finding R17): 15.5% at placement on the base (run 20,
+  record 28) in run 13's outline, and the die is 29% over its goal. Two new floorplans at the die bound overflowed at global route
   (runs 14 and 15), so the outline stands.
-- Clock skew at ss: 1.055 ns on the base and 1.402 ns on the final revision (0.867 ns at tt)
-  against 0.7 ns. The spread grows with the 6 to 7 ns insertion delay of the trunk along the
-  channel; the clock stage and the later hold repairs moved arrivals. On the base, three clock trim
-  rounds (`make eco9` to `eco11`: the tree's late subtrees moved a level up, early ones behind
-  clock delay cells) gave 0.682 ns at ss, 0.416 ns at tt and 0.265 ns at ff in a scratch run on a
-  copy of the closing run's `9_eco8`, with setup +0.054 ns, hold +0.046 ns and no pin or antenna
-  net over a limit on the flow's extraction (record 25). The base's chain now ends in those rounds
-  (`PNR_FINAL_INPUT` = `9_eco11`), which run 20 has not reached. The final revision's latest sink
-  was contract 0's SRAM clock pin, which no round moves.
+- Clock skew of the final revision (run 21, record 27): 1.192 ns at ss and 0.730 ns at tt against
+  0.7 ns (0.461 ns at ff); its latest sink is contract 0's SRAM clock pin, which no round moves, and
+  its chain has no clock trim round. The spread grows with the 6 to 7 ns insertion delay of the
+  trunk along the channel. The base meets the skew since its ninth round (0.660 ns at ss, record
+  28).
+- The flow's report of the base's last round (record 28) gives -0.051 ns on the path from
+  `depart_ready` to the clock gate of `u_egress.g_entry[15]`, whose input delay it launches at
+  6.678 ns, the late clock arrival at the reference register that the SDC's `at_mean_arrival`
+  chose in the flow's session; sign-off's session chose another reference register, and its worst
+  setup on that database is +0.108 ns elsewhere. The two launches were not compared further.
 - The E path takes 84% of the period after placement on the base and 90% on the final revision
   against 80% (record 26; 88% and 92% in runs 16 and 19): the 1.5 ns slew limit leaves weak
   drivers on the stage-2 adders, and placement repairs no setup. The final revision's tolerance
   select lies on the same path.
 - A parked list that finds the list queue full waits one more turn of the wheel, up to 576 slots
   past the starvation bound (509 measured), never early.
-- The base's clock trim rounds are out of its chain (record 27), so its skew is not trimmed on the
-  present RTL.
 - OpenROAD's repair_timing -setup stopped with signal 11 on the final revision's fifth-round
   database in every move (record 23), and on its second-round database of the present RTL in a pin
   swap (record 26), so its second to thirteenth rounds repair setup only by their own edits (launch clocks one level
@@ -228,7 +219,7 @@ routing and the ECO), so that runs repeat.
 |---|---|
 | `make ci` | the CI run of both revisions, in six lanes side by side, each with its log in build/ci-LANE.log, and the count in build/ci-summary.txt. For the base: the model cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan to placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed point check, each with its bad-input test. For the final revision: the patched copy, the lock, design and bench groups, the coverage group and the mutants group of signoff/shaper_final.toml as three sign-off runs side by side, its synthesis and placement, and `signoff run --early` on its placed database |
 | `make synth` | ORFS synthesis into build/synth/ |
-| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco-route`, `eco`, `eco2-repair`, `eco2-route`, `eco2`, `clock-round`, `eco3-repair`, `eco3-route`, `eco3`, `diodes`, `eco4-repair`, `eco4-route`, `eco4`, `eco5-repair`, `eco5-route`, `eco5`, `diodes2`, `eco6-repair`, `eco6-route`, `eco6`, `eco7-repair`, `eco7-route`, `eco7`, `eco8-repair`, `eco8-route`, `eco8`, `eco9` ... `eco11`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes; the ECO rounds repair on the extracted wires of the database before them and route what they changed among the kept wires: the clock stage copies or moves slow clock drivers, the diode stage puts in diodes after routing, the fourth round repairs on calibrated wire estimates, the fifth first delays early port registers' clocks, buffers SRAM read data pins near their load limit and copies clock drivers still over their slew limit, the sixth puts diodes at the pins that the antenna report marks, the seventh a buffer and a diode at each pin still over the rule, and the eighth routes each tie net still over the rule with a met4 jumper at the pin (`diodes2`, on which repair_antennas stops with signal 11, is not on the way to the final stage); the base's ninth to eleventh rounds trim the clock tree's ends; the final revision's eighth and ninth give setup misses faster delay cells and earlier launch clocks, slew misses a buffer and late port registers an earlier clock; the final revision's eighth and ninth also upsize the slowest stages of setup misses, and its tenth to thirteenth buffer antenna pins, route tie nets with a jumper, and put diodes and then buffers at pins still over the rule; the base's chain runs eco to eco3 and eco5 to eco8 (`PNR_ECO5_INPUT`), and the final stage fills the base's eighth round's database and the final revision's thirteenth (`PNR_FINAL_INPUT`) |
+| `make place`, `cts`, `groute`, `droute`, `eco-repair`, `eco-route`, `eco`, `eco2-repair`, `eco2-route`, `eco2`, `clock-round`, `eco3-repair`, `eco3-route`, `eco3`, `diodes`, `eco4-repair`, `eco4-route`, `eco4`, `eco5-repair`, `eco5-route`, `eco5`, `diodes2`, `eco6-repair`, `eco6-route`, `eco6`, `eco7-repair`, `eco7-route`, `eco7`, `eco8-repair`, `eco8-route`, `eco8`, `eco9` ... `eco11`, `final`, `gds` | the layout stages into build/pnr/, each with its database; a stage runs again only when the content of its inputs changes; the ECO rounds repair on the extracted wires of the database before them and route what they changed among the kept wires: the clock stage copies or moves slow clock drivers, the diode stage puts in diodes after routing, the fourth round repairs on calibrated wire estimates, the fifth first delays early port registers' clocks, buffers SRAM read data pins near their load limit and copies clock drivers still over their slew limit, the sixth puts diodes at the pins that the antenna report marks, the seventh a buffer and a diode at each pin still over the rule, and the eighth routes each tie net still over the rule with a met4 jumper at the pin (`diodes2`, on which repair_antennas stops with signal 11, is not on the way to the final stage); the base's ninth round trims the clock tree's ends (its tenth and eleventh, which trim it again after diodes, are not on the way to its final stage); the final revision's eighth and ninth give setup misses faster delay cells and earlier launch clocks, slew misses a buffer and late port registers an earlier clock; the final revision's eighth and ninth also upsize the slowest stages of setup misses, and its tenth to thirteenth buffer antenna pins, route tie nets with a jumper, and put diodes and then buffers at pins still over the rule; the base's chain runs eco to eco3 and eco5 to eco9 (`PNR_ECO5_INPUT`), and the final stage fills the base's ninth round's database and the final revision's thirteenth (`PNR_FINAL_INPUT`) |
 | `make views`, `views-check-bad` | the hand-off views of the base from its routed database into build/pnr/views/, with their check and its bad-input test |
 | `make floorplan-check` | the floorplan and scan check on the placed database |
 | `make power-sources-check`, `power-sources-update` | the IR feed points of signoff/shaper.toml against the grid database, and their rewrite |
