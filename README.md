@@ -72,7 +72,10 @@ and 192890d), since each of its ECO routings took 15 to 80 minutes; its ninth ro
 clock tree's ends and mended the one pin that the seventh round had left over its slew and load
 limits. Sign-off at commit 192890d passes 28 groups: setup +0.108 ns at ss, hold +0.054 ns
 (estimates across SRAM arcs), electrical, antenna, DRC, LVS, clocks, bench, gate-level runs. Its
-own clock check gives 0.660 ns of skew at ss.
+own clock check gives 0.660 ns of skew at ss. The stages that the base's path to its final stage
+no longer takes stay in the flow: its diode stage and fourth round ran in the closing run of commit
+0ed356a, its tenth and eleventh rounds (a second and third clock trim) in a scratch run on a copy
+of that run's `9_eco8` (record 25).
 
 Final revision (run 21, record 27): sign-off at commit 54357ae passes 29 groups (setup +0.016 ns,
 hold +0.050 ns, frozen 5 of 5 against the base's final database of record 27). Its second to
