@@ -203,11 +203,12 @@ stage.
 | DRC, LVS, rtl, gate-level runs, IR drop | pass (gate-level 24 of 24); power 79.4 mW on the workload run (estimate, as for the base) | signoff, record 27 |
 | scan flush, reset check, views | 8 of 8, 7 of 7, views pass; own checks 11 of 12 (the clock check fails) | own checks, record 27 |
 
-The release is not done: neither revision signs off, and no commit is tagged v1.0. The release runs
-on the closing run's databases (`signoff run ... --release`, runs, record 25) end in SIGNOFF FAIL
-on the die area goal alone: the base with 29 checks passing, the final revision with 30. A catch-up
-flow conforms on the line to its sustained contract with twice its tolerance (design review,
-R24), which the customer must confirm.
+The release is not done: neither revision signs off, and no commit is tagged v1.0. The base's
+release run on its present database (`signoff run ... --release`, runs, record 28) ends in SIGNOFF
+FAIL on the die area goal alone, with 29 checks passing; the final revision's release run was last
+made on the RTL before the mend (record 25: SIGNOFF FAIL on the die area goal alone, 30 checks
+passing). A catch-up flow conforms on the line to its sustained contract with twice its
+tolerance (design review, R24), which the customer must confirm.
 
 ## Building and testing
 
