@@ -55,8 +55,9 @@ every slack that crosses an SRAM arc is an estimate, as are power and IR drop.
 ## Status
 
 Nothing is signed off: no run has given SIGNOFF PASS. On the present RTL both revisions are in
-SIGNOFF OPEN with the die area goal as the only open item: the base from commit 192890d (record
-28), the final revision from commit 54357ae (record 27). Own checks: 12 of 12 on the base, 11 of
+SIGNOFF OPEN with the die area goal as the only open item: the base from commit 192890d, the
+final revision from commit 94719a1 against the base's present final database (record 28; its
+figures equal record 27's). Own checks: 12 of 12 on the base, 11 of
 12 on the final revision, whose clock check fails on skew.
 
 The present RTL (commit f03f7f7) mends the activation of an idle flow, whose E kept in the queue
@@ -77,8 +78,11 @@ no longer takes stay in the flow: its diode stage and fourth round ran in the cl
 0ed356a, its tenth and eleventh rounds (a second and third clock trim) in a scratch run on a copy
 of that run's `9_eco8` (record 25).
 
-Final revision (run 21, record 27): sign-off at commit 54357ae passes 29 groups (setup +0.016 ns,
-hold +0.050 ns, frozen 5 of 5 against the base's final database of record 27). Its second to
+Final revision (run 21, record 27): sign-off at commit 94719a1 passes 29 groups (setup +0.016 ns,
+hold +0.050 ns, frozen 5 of 5 against the base's final database of record 28). An earlier run of
+it at commit 88235ad, beside the base's release run, failed the rtl check on 59 registers and 11
+macro inputs; that check alone on the same inputs passed 7 of 7, and the cause was not found
+(record 28). Its second to
 thirteenth rounds leave out repair_timing -setup, which stopped with signal 11; its eighth and
 ninth rounds upsize the slow stages of setup misses, and its tenth to thirteenth rounds mend one
 slew pin, contract 1's tie nets and a register data net over the antenna rule. Its own clock check
@@ -154,6 +158,9 @@ Open:
   6.678 ns, the late clock arrival at the reference register that the SDC's `at_mean_arrival`
   chose in the flow's session; sign-off's session chose another reference register, and its worst
   setup on that database is +0.108 ns elsewhere. The two launches were not compared further.
+- One sign-off run of the final revision (commit 88235ad, beside the base's release run) failed its
+  rtl check, which passed alone on the same netlist and sources and in the next whole run (record
+  28). The cause was not found, so sign-off runs are best made one at a time.
 - The E path takes 84% of the period after placement on the base and 90% on the final revision
   against 80% (record 26; 88% and 92% in runs 16 and 19): the 1.5 ns slew limit leaves weak
   drivers on the stage-2 adders, and placement repairs no setup. The final revision's tolerance
@@ -193,7 +200,7 @@ stage.
 |---|---|---|
 | about 36,000 cells at synthesis | 30,373 standard cells | signoff size, record 27 |
 | testbench, mutants, coverage | every bench run passes (16 of 16 items, the base's runs with the idle flows' activation cases and the catch-up runs); all mutants caught; coverage passes | signoff bench, mutants, coverage, record 27 |
-| the base's outline, pins, pin order and met5 grid | [frozen] 5 of 5 against the base's final database | signoff frozen, record 27 |
+| the base's outline, pins, pin order and met5 grid | [frozen] 5 of 5 against the base's final database | signoff frozen, records 27 and 28 |
 | 75 MHz at ss | met: WNS +0.016 ns (estimate across SRAM arcs; flow's extraction +0.016 ns; fifth round -0.281 ns) | signoff slack, record 27 |
 | hold at every corner | met: +0.050 ns worst | signoff slack, record 27 |
 | slew, load, antennas | met: no pin over a slew, load or fanout limit at any corner, no antenna net | signoff electrical and antenna, record 27 |
