@@ -191,7 +191,8 @@ the pins over the antenna rule, its eleventh routes contract 1's unused read-por
 jumper at the pin, its twelfth puts diodes and its thirteenth buffers at the pins still over the
 rule. The final stage fills the thirteenth round's database. The figures below marked record 27
 are of that database, from its own checks (`make own-checks-final`) and its sign-off run with
-`--record` at commit 54357ae (SIGNOFF OPEN, die area alone); the others are record 25's, on the RTL before the
+`--record` at commit 54357ae, repeated with the same figures at commit 94719a1 on the base's present
+database (SIGNOFF OPEN, die area alone; record 28); the others are record 25's, on the RTL before the
 activation's mend. The picture above is run 21's final database (`make final-picture`, record 27).
 [runs/final_congestion.png](runs/final_congestion.png) is the usage map of run 21's global-route
 stage.
