@@ -212,7 +212,7 @@ stage.
 | scan flush, reset check, views | 8 of 8, 7 of 7, views pass; own checks 11 of 12 (the clock check fails) | own checks, record 27 |
 
 The release is not done: neither revision signs off, and no commit is tagged v1.0. The base's
-release run on its present database (`signoff run ... --release`, runs, record 28) ends in SIGNOFF
+release run on its present database (`signoff run ... --release` at commit 88235ad, runs, record 28) ends in SIGNOFF
 FAIL on the die area goal alone, with 29 checks passing; the final revision's release run was last
 made on the RTL before the mend (record 25: SIGNOFF FAIL on the die area goal alone, 30 checks
 passing). A catch-up flow conforms on the line to its sustained contract with twice its
